@@ -1,0 +1,39 @@
+# Sign-off of the bank partition
+include = ["signoff/qm_bank.limits.toml", "signoff/qm_bank.budgets.toml"]
+design = "designs/qm_bank.json"
+patience = 3
+
+[files]
+synth = "build/qm_bank/synth.v"
+odb = "build/qm_bank/final.odb"
+gds = "build/qm_bank/final.gds"
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qm_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qm_bank/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/qm_bank/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/qm_bank/mbist.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, so the RTL ties scan_out low"
+
+[power]
+mode = "func"
+macro_mw.fakeram7_256x32 = 2.0
