@@ -1,5 +1,5 @@
 # Sign-off of the top level, with the four banks as one hardened block
-include = "signoff/revati_qm.limits.toml"
+include = ["signoff/revati_qm.limits.toml", "signoff/revati_qm.budgets.toml"]
 design = "design.json"
 patience = 4
 
