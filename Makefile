@@ -1,0 +1,45 @@
+# Revati-QM: RTL, bench, models, physical flow and sign-off
+SHELL := /bin/bash
+NUM_CORES ?= 8
+FLOW := $(MAKE) --no-print-directory -f flow/flow.mk NUM_CORES=$(NUM_CORES)
+SIGNOFF_OUT := build/signoff-runs
+
+.PHONY: all lint bench model bank top place ci signoff early clean
+
+all: place
+
+# RTL lint, the whole design
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module revati_qm \
+	  rtl/common/qm_pkg.sv $(filter-out rtl/common/qm_pkg.sv,$(wildcard rtl/common/*.sv)) \
+	  $(wildcard rtl/bank/*.sv) $(wildcard rtl/top/*.sv) tb/models/qm_sram_fault_pkg.sv tb/models/fakeram7_*.sv tb/cells/*.sv
+
+# bench on the RTL, through the sign-off command
+bench:
+	signoff run signoff/revati_qm.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# protocol and reference models (outside CI)
+model:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
+	$(MAKE) -C model model
+
+# physical flow, one level at a time
+bank:
+	$(FLOW) LEVEL=qm_bank place
+
+top: bank
+	$(FLOW) LEVEL=qm_bank abstract
+	$(FLOW) LEVEL=revati_qm place
+
+place: top
+
+early:
+	signoff run signoff/qm_bank.toml --early build/qm_bank/place.odb --out $(SIGNOFF_OUT)/early_qm_bank
+	signoff run signoff/revati_qm.toml --early build/revati_qm/synth.v --out $(SIGNOFF_OUT)/early_revati_qm
+
+# the checks that run at every landing
+ci:
+	bash tests/ci.sh
+
+clean:
+	rm -rf build/qm_bank build/revati_qm $(SIGNOFF_OUT)
