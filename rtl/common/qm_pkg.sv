@@ -5,7 +5,6 @@ package qm_pkg;
   localparam int NUM_PORTS = 4;
   localparam int NUM_BANKS = 4;
   localparam int NUM_COLUMNS = 4;
-  localparam int NUM_SLOTS = 16;
   localparam int PAGES_PER_BANK = 128;
   localparam int QUEUE_CAP = 224;
 
@@ -14,12 +13,9 @@ package qm_pkg;
 
   localparam int ENTRY_BITS = 24;
   localparam int CODE_BITS = 30;
-  localparam int QUEUE_BITS = 5;
-  localparam int POS_BITS = 8;
   localparam int PAGE_BITS = 7;
   localparam int ROW_BITS = 9;
 
-  localparam int CHECK_BITS = 6;
   localparam int HAMMING_BITS = 5;
 
   // SEC-DED syndrome of each data bit, data bit i in bits [5i+4:5i]. Codeword bits [23:0] hold

@@ -1,0 +1,38 @@
+// Behavioural model of the 128x64 SRAM macro, with an optional stuck bit
+module fakeram7_128x64 (
+  output reg [63:0] rd_out,
+  input      [6:0]  addr_in,
+  input             we_in,
+  input      [63:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  logic [63:0] memory [128];
+  string       path;
+
+  initial begin
+    path = $sformatf("%m");
+  end
+
+  // A write replaces the word, and the read port returns the old word in the same cycle. The
+  // stuck bit is applied to the word read, as a cell stuck at one value would be.
+  always @(posedge clk) begin : access
+    logic [63:0] word;
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      word = memory[addr_in];
+      if (path == qm_sram_fault_pkg::stuck_path && int'(addr_in) == qm_sram_fault_pkg::stuck_addr) begin
+        for (int b = 0; b < 64; b++) begin
+          if (b == qm_sram_fault_pkg::stuck_bit) begin
+            word[b] = qm_sram_fault_pkg::stuck_value;
+          end
+        end
+      end
+      rd_out <= word;
+    end
+  end
+
+endmodule
