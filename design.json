@@ -41,8 +41,18 @@
     "inc": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=capacity",
+      "+test=pages",
+      "+test=resets",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=mbist",
+      "+test=mbist_traffic",
+      "+test=mbist_fault"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/qm_model.py",
@@ -53,7 +63,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/Makefile",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/revati_qm/func.sdc"
     ]

@@ -69,7 +69,7 @@ module qm_deq_ctrl import qm_pkg::*; (
 
   always_ff @(posedge core_clk) begin
     if (!state_rst_n) begin
-      ready_q <= 1'b0;
+      ready_q <= 1'b1;
       req_valid_q <= 1'b0;
     end else begin
       ready_q <= ~quiesce;
@@ -81,7 +81,7 @@ module qm_deq_ctrl import qm_pkg::*; (
     req_queue_q <= deq_req_queue;
   end
 
-  assign deq_req_ready = ready_q & rst_n;
+  assign deq_req_ready = ready_q & state_rst_n;
 
   // head stage and crossbar register
   logic [127:0] tail_slot;

@@ -160,8 +160,16 @@ module qm_deq_rsp (
     end
   end
 
+  // data is cleared with valid, so every response field reads zero while valid is low
   always_ff @(posedge core_clk) begin
-    deq_rsp_data <= return_data;
+    if (!rst_n) begin
+      deq_rsp_data <= '0;
+    end else begin
+      deq_rsp_data <= return_data;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     ecc_count_bank <= return_bank;
   end
 

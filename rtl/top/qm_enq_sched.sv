@@ -85,7 +85,7 @@ module qm_enq_sched import qm_pkg::*; (
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      ready_q <= 1'b0;
+      ready_q <= 1'b1;
     end else begin
       ready_q <= ~quiesce & ~full_next;
     end
