@@ -34,7 +34,7 @@ top: bank
 place: top
 
 early:
-	signoff run signoff/qm_bank.toml --early build/qm_bank/place.odb --out $(SIGNOFF_OUT)/early_qm_bank
+	signoff run signoff/qm_bank.toml --early build/qm_bank/gpl.odb --out $(SIGNOFF_OUT)/early_qm_bank
 	signoff run signoff/revati_qm.toml --early build/revati_qm/synth.v --out $(SIGNOFF_OUT)/early_revati_qm
 
 # the checks that run at every landing

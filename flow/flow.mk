@@ -1,0 +1,184 @@
+# Physical flow of one level, run from the repository root:
+#   make -f flow/flow.mk LEVEL=qm_bank final
+# Every stage writes $(FLOW_BUILD)/$(LEVEL)/<stage>.odb. A stage is redone
+# only when the content of its inputs or of its settings changes, because each
+# stage depends on a stamp file that is rewritten only when its hash changes.
+
+LEVEL        ?= qm_bank
+FLOW_BUILD   ?= build
+NUM_CORES    ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include flow/$(LEVEL).cfg
+
+OUT      := $(FLOW_BUILD)/$(LEVEL)
+SCRIPTS  := flow/scripts
+VIEWS    := $(OUT)/views/$(LEVEL).lef $(foreach c,slow fast typical,$(OUT)/views/$(LEVEL)_$(c).lib)
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+ODBPY    := openroad -no_init -no_splash -threads $(NUM_CORES) -python -exit
+
+$(shell mkdir -p $(OUT)/logs $(OUT)/reports)
+
+export LEVEL FLOW_BUILD NUM_CORES PLATFORM_DIR OUT
+export $(filter SYNTH_% FLOOR_% PDN_% PLACE_% SCAN_% CTS_% ROUTE_% TOP_%,$(.VARIABLES))
+
+.PHONY: synth floorplan pdn gpl scan place cts grt route final gds abstract floorplan-lef \
+        image check check-gpl clean-level FORCE
+.DELETE_ON_ERROR:
+
+synth:     $(OUT)/synth.odb
+floorplan: $(OUT)/floorplan.odb
+pdn:       $(OUT)/pdn.odb
+gpl:       $(OUT)/gpl.odb
+scan:      $(OUT)/scan.odb
+place:     $(OUT)/place.odb
+cts:       $(OUT)/cts.odb
+grt:       $(OUT)/grt.odb
+route:     $(OUT)/route.odb
+final:     $(OUT)/final.odb
+gds:       $(OUT)/final.gds
+abstract:  $(VIEWS)
+floorplan-lef: $(OUT)/$(LEVEL)_floorplan.lef
+image:     $(OUT)/place.png
+check:     $(OUT)/place.odb
+	CHECK_LEVEL=$(LEVEL) CHECK_DIR=$(OUT) CHECK_ODB=place.odb $(ODBPY) $(SCRIPTS)/check_floorplan.py
+check-gpl: $(OUT)/gpl.odb
+	CHECK_LEVEL=$(LEVEL) CHECK_DIR=$(OUT) CHECK_ODB=gpl.odb $(ODBPY) $(SCRIPTS)/check_floorplan.py
+
+# stamp: settings of one stage and the content of its input files
+# $(1) stage, $(2) variable prefixes, $(3) files
+define stamp_rule
+$(OUT)/$(1).stamp: $(3) FORCE
+	$$(file >$$@.new,$$(foreach v,$$(sort $$(filter $(2),$$(.VARIABLES))),$$(v)=$$($$(v))$$(newline)))
+	@sha256sum $(3) >>$$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+define newline
+
+
+endef
+
+MACRO_LEFS  = $(foreach m,$(SYNTH_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(TOP_BLOCK_LEFS)
+MACRO_LIBS  = $(foreach m,$(SYNTH_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(TOP_BLOCK_LIBS)
+LINK_LEFS   = $(foreach m,$(SYNTH_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(TOP_LINK_LEFS)
+TIMING_SDC  = $(PLACE_SDC) $(wildcard constraints/common/*.tcl)
+
+$(eval $(call stamp_rule,synth,SYNTH_%,$(SYNTH_RTL) $(SCRIPTS)/synth.tcl $(SCRIPTS)/link.tcl $(SCRIPTS)/scan_swap.py $(SCRIPTS)/platform.tcl $(LINK_LEFS)))
+$(eval $(call stamp_rule,floorplan,FLOOR_% TOP_%,$(OUT)/synth.odb $(SCRIPTS)/floorplan.py $(SCRIPTS)/plan.py))
+$(eval $(call stamp_rule,pdn,PDN_%,$(OUT)/floorplan.odb $(SCRIPTS)/pdn.tcl))
+$(eval $(call stamp_rule,gpl,PLACE_% FLOOR_MAX_LAYER,$(OUT)/pdn.odb $(TIMING_SDC) $(SCRIPTS)/gpl.tcl $(SCRIPTS)/check_physical.py $(SCRIPTS)/plan.py $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
+$(eval $(call stamp_rule,scan,SCAN_%,$(OUT)/gpl.odb $(SCRIPTS)/scan_stitch.py $(SCRIPTS)/plan.py $(SCAN_THROUGH_REPORT)))
+$(eval $(call stamp_rule,place,PLACE_% FLOOR_MAX_LAYER,$(OUT)/scan.odb $(TIMING_SDC) $(SCRIPTS)/place.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
+$(eval $(call stamp_rule,cts,CTS_% PLACE_% FLOOR_MAX_LAYER,$(OUT)/place.odb $(TIMING_SDC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
+$(eval $(call stamp_rule,grt,ROUTE_% CTS_% PLACE_% FLOOR_MAX_LAYER,$(OUT)/cts.odb $(TIMING_SDC) $(SCRIPTS)/grt.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
+$(eval $(call stamp_rule,route,ROUTE_% FLOOR_MAX_LAYER,$(OUT)/grt.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/platform.tcl))
+$(eval $(call stamp_rule,final,ROUTE_% PLACE_% CTS_%,$(OUT)/route.odb $(TIMING_SDC) $(SCRIPTS)/final.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
+
+# a partition's make runs without this level's settings in its environment
+SUBMAKE = env $(foreach v,$(filter SYNTH_% FLOOR_% PDN_% PLACE_% SCAN_% CTS_% ROUTE_% TOP_%,$(.VARIABLES)),-u $(v)) \
+          $(MAKE) -f flow/flow.mk MAKEOVERRIDES= LEVEL=$(TOP_BANK_MASTER) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
+
+# The top links its netlist against the bank's floorplan abstract, which
+# already has the final size and pins, so that its synthesis needs no routed bank.
+ifneq ($(TOP_LINK_LEFS),)
+$(TOP_LINK_LEFS): bank-floorplan-lef
+bank-floorplan-lef:
+	$(SUBMAKE) floorplan-lef
+.PHONY: bank-floorplan-lef
+endif
+
+# the top's bank views come from the partition's own routed run
+ifneq ($(TOP_BLOCK_LEFS),)
+$(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS): bank-abstract
+bank-abstract:
+	$(SUBMAKE) abstract
+.PHONY: bank-abstract
+endif
+
+# synthesis, cell counts and scan flops
+$(OUT)/synth.odb: $(OUT)/synth.stamp
+	yosys -c $(SCRIPTS)/synth.tcl -l $(OUT)/logs/synth.log >/dev/null
+	$(OPENROAD) -log $(OUT)/logs/link.log $(SCRIPTS)/link.tcl >/dev/null
+	FLOW_IN=$(OUT)/synth_noscan.odb FLOW_OUT=$@ \
+	  $(ODBPY) $(SCRIPTS)/scan_swap.py >$(OUT)/logs/scan_swap.log 2>&1
+	@cat $(OUT)/reports/cell_count.txt
+	@grep '^scan flops' $(OUT)/logs/scan_swap.log
+
+# floorplan, pins and macros
+$(OUT)/floorplan.odb: $(OUT)/floorplan.stamp
+	FLOW_IN=$(OUT)/synth.odb FLOW_OUT=$@ \
+	  $(ODBPY) $(SCRIPTS)/floorplan.py >$(OUT)/logs/floorplan.log 2>&1
+	@grep -E '^(die|utilisation|placed|spine)' $(OUT)/logs/floorplan.log
+
+# power grid
+$(OUT)/pdn.odb: $(OUT)/pdn.stamp
+	$(OPENROAD) -log $(OUT)/logs/pdn.log $(SCRIPTS)/pdn.tcl >/dev/null
+
+# gates, then global placement
+$(OUT)/gpl.odb: $(OUT)/gpl.stamp
+	FLOW_IN=$(OUT)/pdn.odb $(ODBPY) $(SCRIPTS)/check_physical.py >$(OUT)/logs/check_physical.log 2>&1 \
+	  || { grep FAIL $(OUT)/logs/check_physical.log; tail -3 $(OUT)/logs/check_physical.log; exit 1; }
+	$(OPENROAD) -log $(OUT)/logs/gpl.log $(SCRIPTS)/gpl.tcl >/dev/null \
+	  || { grep -E '^(FAIL|Error)' $(OUT)/logs/gpl.log; exit 1; }
+	@cat $(OUT)/reports/gpl_summary.txt
+
+# scan chains stitched by placement
+$(OUT)/scan.odb: $(OUT)/scan.stamp
+	FLOW_IN=$(OUT)/gpl.odb FLOW_OUT=$@ \
+	  $(ODBPY) $(SCRIPTS)/scan_stitch.py >$(OUT)/logs/scan.log 2>&1 || { tail -5 $(OUT)/logs/scan.log; exit 1; }
+	@cat $(OUT)/reports/scan_chains.txt
+
+# repair and legalisation
+$(OUT)/place.odb: $(OUT)/place.stamp
+	$(OPENROAD) -log $(OUT)/logs/place.log $(SCRIPTS)/place.tcl >/dev/null
+	@cat $(OUT)/reports/place_summary.txt
+
+# clock tree and repair with the tree built
+$(OUT)/cts.odb: $(OUT)/cts.stamp
+	$(OPENROAD) -log $(OUT)/logs/cts.log $(SCRIPTS)/cts.tcl >/dev/null
+	@cat $(OUT)/reports/cts_summary.txt
+
+# global route, repair on its parasitics
+$(OUT)/grt.odb: $(OUT)/grt.stamp
+	$(OPENROAD) -log $(OUT)/logs/grt.log $(SCRIPTS)/grt.tcl >/dev/null
+	@cat $(OUT)/reports/grt_summary.txt
+
+# detailed route
+$(OUT)/route.odb: $(OUT)/route.stamp
+	$(OPENROAD) -log $(OUT)/logs/route.log $(SCRIPTS)/route.tcl >/dev/null
+	@cat $(OUT)/reports/route_summary.txt
+
+# filler, extraction, netlist and final timing
+$(OUT)/final.odb: $(OUT)/final.stamp
+	$(OPENROAD) -log $(OUT)/logs/final.log $(SCRIPTS)/final.tcl >/dev/null
+	@cat $(OUT)/reports/final_summary.txt
+
+# layout streamed with the platform's layer map
+$(OUT)/final.gds: $(OUT)/final.odb $(SCRIPTS)/stream.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(SCRIPTS)/stream.py \
+	  -rd def_file=$(OUT)/final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs_extra="$(MACRO_LEFS)" >$(OUT)/logs/stream.log 2>&1 || { tail -5 $(OUT)/logs/stream.log; exit 1; }
+	@tail -2 $(OUT)/logs/stream.log
+
+# views for the top, one corner to a session
+$(OUT)/views/$(LEVEL).lef: $(OUT)/final.odb $(SCRIPTS)/abstract.tcl
+	@mkdir -p $(OUT)/views
+	VIEW_CORNER=lef $(OPENROAD) -log $(OUT)/logs/abstract_lef.log $(SCRIPTS)/abstract.tcl >/dev/null
+$(OUT)/views/$(LEVEL)_%.lib: $(OUT)/final.odb $(TIMING_SDC) $(SCRIPTS)/abstract.tcl
+	@mkdir -p $(OUT)/views
+	VIEW_CORNER=$* $(OPENROAD) -log $(OUT)/logs/abstract_$*.log $(SCRIPTS)/abstract.tcl >/dev/null
+
+# size and pins only, for linking the level above
+$(OUT)/$(LEVEL)_floorplan.lef: $(OUT)/floorplan.odb $(SCRIPTS)/abstract.tcl
+	VIEW_CORNER=floorplan $(OPENROAD) -log $(OUT)/logs/abstract_floorplan.log $(SCRIPTS)/abstract.tcl >/dev/null
+
+# layout picture
+$(OUT)/place.png: $(OUT)/place.odb $(SCRIPTS)/image.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -r $(SCRIPTS)/image.py \
+	  -rd def_file=$(OUT)/place.def -rd png=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs_extra="$(MACRO_LEFS)" >$(OUT)/logs/image.log 2>&1
+
+clean-level:
+	rm -rf $(OUT)
+
+FORCE:

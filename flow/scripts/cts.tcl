@@ -1,0 +1,121 @@
+# Clock tree of one level, then repair at the slow and fast corners with the tree built
+
+source flow/scripts/platform.tcl
+set out $::env(OUT)
+set_thread_count $::env(NUM_CORES)
+read_db $out/place.odb
+read_repair_corners $::env(PLACE_VT) $::env(SYNTH_MACROS) [env_or TOP_BLOCK_LIBS ""]
+read_sdc $::env(PLACE_SDC)
+set block [ord::get_db_block]
+
+# Scan enable and test mode stay free, so that hold repair covers the shift paths.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# parasitics estimate, the tree on M5
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$::env(FLOOR_MAX_LAYER) -clock M4-$::env(FLOOR_MAX_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* DHL* DLL*}
+
+# The SRAM clock pins come off before the tree, which would otherwise put the
+# macros on a tree of their own, clocked well before the registers.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend sram_pins $pin [$pin getNet]
+  $pin disconnect
+}
+
+# The tree builder finds no layout master for its dummy-load inverter here
+# (CTS-0118), so it builds without dummy loads.
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# Each SRAM hangs on the leaf net of its own ungated tree whose driver is
+# nearest its clock pin, so the macros see the registers' arrival.
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc ungated_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set flops 0
+    set source ""
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set name [[$inst getMaster] getName]
+      if {[$term isOutputSignal]} {
+        set source $inst
+      } elseif {[string match BUF* $name]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif {[string match SDFH* $name] && [[$term getMTerm] getName] eq "CLK"} {
+        incr flops
+      }
+    }
+    if {$flops && $source ne ""} {
+      lappend leaves [list $net {*}[centre [$source getBBox]]]
+    }
+  }
+  return $leaves
+}
+foreach {pin root} $sram_pins {
+  lassign [centre [$pin getBBox]] x y
+  set best $root
+  set best_distance 1e30
+  foreach leaf [ungated_leaves $root] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  puts "sram clock [[$pin getInst] getName] on [$best getName]"
+}
+
+# legalise the tree buffers
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $out/reports/cts_skew.txt
+report_clock_min_period >> $out/reports/cts_skew.txt
+
+# Port budgets follow the tree: the SDC is read again with the tree built, so
+# that its port delays count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(PLACE_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair with the tree built
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# reports
+source flow/scripts/report.tcl
+write_stage_report cts
+file delete $out/reports/cts_port_registers.txt
+foreach clock [get_clocks *] {
+  write_port_register_report cts [get_name $clock]
+}
+
+write_db $out/cts.odb

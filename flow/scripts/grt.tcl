@@ -1,0 +1,43 @@
+# Global route of one level, then repair on the routed parasitics at both corners
+
+source flow/scripts/platform.tcl
+set out $::env(OUT)
+set_thread_count $::env(NUM_CORES)
+read_db $out/cts.odb
+read_repair_corners $::env(PLACE_VT) $::env(SYNTH_MACROS) [env_or TOP_BLOCK_LIBS ""]
+set ::clock_tree_built 1
+read_sdc $::env(PLACE_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$::env(FLOOR_MAX_LAYER) -clock M4-$::env(FLOOR_MAX_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* DHL* DLL*}
+
+# M2 and M3 carry the pin access, so they get less of their capacity
+set_global_routing_layer_adjustment M2 $::env(ROUTE_M2_ADJUST)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_M3_ADJUST)
+set_global_routing_layer_adjustment M4-$::env(FLOOR_MAX_LAYER) $::env(ROUTE_UPPER_ADJUST)
+
+# Overflow stops the stage here (GRT-0116) rather than in detailed routing.
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion.rpt
+estimate_parasitics -global_routing
+
+# repair on the routed estimate, the routes following each change
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/grt_incremental.rpt
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
+source flow/scripts/report.tcl
+write_stage_report grt
+set fh [open $out/reports/grt_summary.txt a]
+puts $fh "overflow 0"
+close $fh
+write_db $out/grt.odb

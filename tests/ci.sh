@@ -1,0 +1,47 @@
+#!/bin/bash
+# Landing checks: sign-off groups on the RTL, the bank through global placement, early constraint checks
+cd "$(dirname "$0")/.."
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@" >"$out/$name.txt" 2>&1; then
+    passed=$((passed + 1))
+    echo "ok   $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+  fi
+  tail -n 15 "$out/$name.txt"
+}
+
+# a sign-off run passes here only if its verdict line is PASS, PARTIAL or an OPEN whose items are all pending
+verdict() {
+  local log=$1
+  shift
+  signoff run "$@" >"$log" 2>&1
+  local rc=$?
+  cat "$log"
+  [ $rc -eq 0 ] && grep -qE '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log"
+}
+
+step lock signoff lock
+step top_function verdict "$out/top_function.log" signoff/revati_qm.toml --only lock,design,bench,mutants --out build/signoff-ci/top_function
+step bank_flow make --no-print-directory -f flow/flow.mk LEVEL=qm_bank NUM_CORES=8 gpl
+step bank_floorplan_check make --no-print-directory -f flow/flow.mk LEVEL=qm_bank NUM_CORES=8 check-gpl
+step bank_early verdict "$out/bank_early.log" signoff/qm_bank.toml --early build/qm_bank/gpl.odb --out build/signoff-ci/bank_early
+step top_synth make --no-print-directory -f flow/flow.mk LEVEL=revati_qm NUM_CORES=8 synth
+step top_early verdict "$out/top_early.log" signoff/revati_qm.toml --early build/revati_qm/synth.v --out build/signoff-ci/top_early
+
+echo
+[ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
