@@ -8,6 +8,8 @@ SIGNOFF_OUT := build/signoff-runs
 
 all: place
 
+include tests/own.mk
+
 # RTL lint, the whole design
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module revati_qm \

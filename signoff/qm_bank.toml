@@ -37,3 +37,11 @@ reason = "scan chains are stitched after global placement, so the RTL ties scan_
 [power]
 mode = "func"
 macro_mw.fakeram7_256x32 = 2.0
+
+# The bank's reset arrives already synchronized from the top, whose synchronizer takes the
+# test-mode bypass, so the bank itself has no use for test_mode. The pin stays so that the bank's
+# test ports match the top's and a later in-bank bypass needs no new port.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top's reset synchronizer takes the test-mode bypass ahead of the bank's reset port"

@@ -1,0 +1,43 @@
+Runs
+====
+
+One row per run that reached a layout stage. Slack is in ps at the slow corner (setup) and the
+fast corner (hold), after extraction where the stage is final. Area is the standard-cell area
+without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - Router markers
+     - Cell area
+     - Record
+   * - bank-1
+     - qm_bank
+     - RTL of 15:23 (before 6aeb016)
+     - final
+     - +5.7
+     - 0
+     - -5.7
+     - 0
+     - 4
+     -
+     - superseded by bank-2
+   * - bank-2
+     - qm_bank
+     - 836e957
+     - final, GDS, views
+     - +16.3
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 4,234 um2
+     - bank-first-signoff
