@@ -1,10 +1,11 @@
-// Enqueue scheduler. Each cycle the oldest batch in the skid buffers forms one set, which goes
-// ahead whole or waits whole: every bank that the set writes needs four free write-queue places
-// in each column, every queue that crosses a page needs its next page, and every queue must stay
-// within its limit. Ports naming the same queue take consecutive positions in port order, and
-// the tail state is read and written back in the same cycle. The checks read per-queue flags
-// that were prepared at the end of the previous cycle, so the loop is a decode, a select and
-// an AND across the queues.
+// Enqueue scheduler. Each cycle the oldest row in the skid buffers forms one set, which goes
+// ahead whole or waits whole: every bank that the set writes must be open (eight free
+// write-queue places in each column before the previous set), every queue that crosses a page
+// needs its next page, and every queue must stay within its limit. Ports naming the same queue
+// take consecutive positions in port order, and the tail state is read and written back in the
+// same cycle. Each queue keeps registered flags that already combine all three checks for one to
+// four more entries, and the head row carries each queue's entry count, so the loop is an AND
+// tree from registers to go and go's distribution.
 module qm_enq_sched import qm_pkg::*; (
   input  logic          core_clk,
   input  logic          rst_n,
@@ -49,12 +50,15 @@ module qm_enq_sched import qm_pkg::*; (
   output logic [3:0]    enq_busy
 );
 
-  logic        go;
-  logic [3:0]  bank_open;
+  logic [3:0]  bank_open_next;
   logic [47:0] column_need;
   logic [3:0]  credit_busy;
 
+  logic        go;
+
   // skid buffers
+  logic          head_present;
+  logic [127:0]  head_takes;
   logic [3:0]  port_valid;
   logic [4:0]  port_queue [4];
   logic [23:0] port_entry [4];
@@ -66,16 +70,18 @@ module qm_enq_sched import qm_pkg::*; (
   assign enq_ready = ready_q & rst_n;
 
   qm_enq_skid u_skid (
-    .core_clk   (core_clk),
-    .rst_n      (rst_n),
-    .push       (enq_valid & {4{enq_ready}}),
-    .push_queue (enq_queue),
-    .push_entry (enq_entry),
-    .pop        (go),
-    .head_valid (port_valid),
-    .head_queue (head_queue),
-    .head_entry (head_entry),
-    .full_next  (full_next)
+    .core_clk     (core_clk),
+    .rst_n        (rst_n),
+    .push         (enq_valid & {4{enq_ready}}),
+    .push_queue   (enq_queue),
+    .push_entry   (enq_entry),
+    .pop          (go),
+    .head_present (head_present),
+    .head_valid   (port_valid),
+    .head_queue   (head_queue),
+    .head_entry   (head_entry),
+    .head_takes   (head_takes),
+    .full_next    (full_next)
   );
 
   for (genvar i = 0; i < 4; i++) begin : g_head
@@ -117,29 +123,30 @@ module qm_enq_sched import qm_pkg::*; (
   assign port_last[3] = 1'b1;
 
   // tail state and the flags prepared for the next cycle
+  (* keep *) logic [31:0] queue_ok;
+  (* keep *) logic [7:0] group_ok;
+  (* keep *) logic [1:0] half_ok;
   logic [3:0] hit [32];
-  logic [31:0] queue_ok;
   logic [31:0] queue_room;
+  logic [31:0] step;
   logic [7:0] tail_pos_q [32];
   logic [6:0] tail_page_q [32];
   logic [6:0] next_page_q [32];
   logic [31:0] next_valid_q;
   logic [1:0] tail_bank_q [32];
   logic [3:0] room_q [32];
-  logic [3:0] admit_q [32];
+  logic [3:0] good_q [32];
 
-  // room_q[q][k-1] is set when k more entries keep queue q within its limit, and admit_q[q][k-1]
-  // when in addition k entries would not cross into a slot without a valid next page. Both are
-  // computed from the head position of the current cycle, so a dequeue frees room for the
-  // scheduler one cycle later than the registered head shows it.
+  // room_q[q][k-1] is set when k more entries keep queue q within its limit, and good_q[q][k-1]
+  // when in addition k entries would not cross into a slot without a valid next page and every
+  // bank they write is open. Both are computed from the head position of the current cycle, so a
+  // dequeue frees room for the scheduler one cycle later than the registered head shows it.
   for (genvar q = 0; q < 32; q++) begin : g_queue
-    logic [2:0] increment;
     logic [4:1] takes;
-    logic       bank_now_open;
-    logic       bank_after_open;
-    logic [4:1] good;
+    logic [2:0] increment;
     logic [7:0] advanced;
     logic       crossed;
+    logic [1:0] bank_go;
     logic       set_here;
     logic [6:0] set_page;
     logic [7:0] limit;
@@ -150,38 +157,28 @@ module qm_enq_sched import qm_pkg::*; (
     logic       valid_after_go;
     logic [3:0] room_hold;
     logic [3:0] room_go;
-    logic [3:0] admit_hold;
-    logic [3:0] admit_go;
+    logic [3:0] good_hold;
+    logic [3:0] good_go;
 
     for (genvar i = 0; i < 4; i++) begin : g_hit
       assign hit[q][i] = port_valid[i] & (port_queue[i] == 5'(q));
     end
 
-    assign increment = 3'(hit[q][0]) + 3'(hit[q][1]) + 3'(hit[q][2]) + 3'(hit[q][3]);
-
     // takes[k]: the set gives this queue exactly k entries
-    assign takes[1] = (hit[q] == 4'b0001) | (hit[q] == 4'b0010) | (hit[q] == 4'b0100) | (hit[q] == 4'b1000);
-    assign takes[2] = (hit[q] == 4'b0011) | (hit[q] == 4'b0101) | (hit[q] == 4'b0110)
-                    | (hit[q] == 4'b1001) | (hit[q] == 4'b1010) | (hit[q] == 4'b1100);
-    assign takes[3] = (hit[q] == 4'b0111) | (hit[q] == 4'b1011) | (hit[q] == 4'b1101) | (hit[q] == 4'b1110);
-    assign takes[4] = hit[q] == 4'b1111;
-
-    // good[k] needs no port signal, so only the takes[k] select is in the loop. Entries past
-    // the page end go to the next bank, which must be open as well.
-    assign bank_now_open = bank_open[tail_bank_q[q]];
-    assign bank_after_open = bank_open[tail_bank_q[q] + 2'd1];
-    assign good[1] = admit_q[q][0] & bank_now_open;
-
-    for (genvar k = 2; k <= 4; k++) begin : g_good
-      assign good[k] = admit_q[q][k-1] & bank_now_open & (bank_after_open | (tail_pos_q[q][3:0] <= 4'(16 - k)));
-    end
+    assign takes = head_takes[4*q +: 4];
+    assign increment = {takes[4], takes[2] | takes[3], takes[1] | takes[3]};
 
     // checks of this cycle for the entries that the set gives this queue
-    assign queue_ok[q] = ~((takes[1] & ~good[1]) | (takes[2] & ~good[2]) | (takes[3] & ~good[3]) | (takes[4] & ~good[4]));
+    assign queue_ok[q] = ~((takes[1] & ~good_q[q][0]) | (takes[2] & ~good_q[q][1]) | (takes[3] & ~good_q[q][2]) | (takes[4] & ~good_q[q][3]));
     assign queue_room[q] = ~((takes[1] & ~room_q[q][0]) | (takes[2] & ~room_q[q][1]) | (takes[3] & ~room_q[q][2]) | (takes[4] & ~room_q[q][3]));
+
+    // Each queue has its own copy of the last AND of go, qualified by the queue being in the set,
+    // so that go does not fan out to every tail register and a queue outside the set holds.
+    assign step[q] = head_present & half_ok[0] & half_ok[1] & (takes != '0);
 
     assign crossed = ({1'b0, tail_pos_q[q][3:0]} + {2'b0, increment}) > 5'd15;
     assign advanced = tail_pos_q[q] + {5'd0, increment};
+    assign bank_go = 2'(q) + advanced[5:4];
 
     // the allocator lane of the queue's parity
     assign set_here = next_set_valid[q%2] & (next_set_queue[5*(q%2) +: 5] == 5'(q));
@@ -195,11 +192,11 @@ module qm_enq_sched import qm_pkg::*; (
         next_page_q[q] <= '0;
         next_valid_q[q] <= 1'b0;
       end else begin
-        if (go) begin
+        if (step[q]) begin
           tail_pos_q[q] <= advanced;
-          tail_bank_q[q] <= 2'(q) + advanced[5:4];
+          tail_bank_q[q] <= bank_go;
         end
-        if (go && crossed) begin
+        if (step[q] && crossed) begin
           tail_page_q[q] <= next_page_q[q];
         end
         if (set_here) begin
@@ -207,7 +204,7 @@ module qm_enq_sched import qm_pkg::*; (
         end
         if (set_here) begin
           next_valid_q[q] <= 1'b1;
-        end else if (go && crossed) begin
+        end else if (step[q] && crossed) begin
           next_valid_q[q] <= 1'b0;
         end
       end
@@ -225,20 +222,37 @@ module qm_enq_sched import qm_pkg::*; (
     assign valid_after_hold = next_valid_q[q] | set_here;
     assign valid_after_go = (next_valid_q[q] & ~crossed) | set_here;
 
+    // Entries past the page end go to the next bank, which must be open as well.
     for (genvar k = 1; k <= 4; k++) begin : g_flag
+      logic fits_hold;
+      logic fits_go;
+
       assign room_hold[k-1] = spare_at_least[k];
       assign room_go[k-1] = spare_at_least[32'(increment) + k];
-      assign admit_hold[k-1] = room_hold[k-1] & (valid_after_hold | (tail_pos_q[q][3:0] <= 4'(15 - k)));
-      assign admit_go[k-1] = room_go[k-1] & (valid_after_go | (advanced[3:0] <= 4'(15 - k)));
+      if (k == 1) begin : g_one
+        assign fits_hold = 1'b1;
+        assign fits_go = 1'b1;
+      end else begin : g_more
+        assign fits_hold = tail_pos_q[q][3:0] <= 4'(16 - k);
+        assign fits_go = advanced[3:0] <= 4'(16 - k);
+      end
+      assign good_hold[k-1] = room_hold[k-1]
+                            & (valid_after_hold | (tail_pos_q[q][3:0] <= 4'(15 - k)))
+                            & bank_open_next[tail_bank_q[q]]
+                            & (bank_open_next[tail_bank_q[q] + 2'd1] | fits_hold);
+      assign good_go[k-1] = room_go[k-1]
+                          & (valid_after_go | (advanced[3:0] <= 4'(15 - k)))
+                          & bank_open_next[bank_go]
+                          & (bank_open_next[bank_go + 2'd1] | fits_go);
     end
 
     always_ff @(posedge core_clk) begin
       if (!rst_n) begin
         room_q[q] <= '0;
-        admit_q[q] <= '0;
+        good_q[q] <= '0;
       end else begin
-        room_q[q] <= go ? room_go : room_hold;
-        admit_q[q] <= go ? admit_go : admit_hold;
+        room_q[q] <= step[q] ? room_go : room_hold;
+        good_q[q] <= step[q] ? good_go : good_hold;
       end
     end
 
@@ -300,8 +314,17 @@ module qm_enq_sched import qm_pkg::*; (
     assign column_need[3*n +: 3] = 3'(column_hit[0]) + 3'(column_hit[1]) + 3'(column_hit[2]) + 3'(column_hit[3]);
   end
 
-  // go-ahead
-  assign go = (port_valid != '0) & (queue_ok == 32'hffff_ffff);
+  // Go-ahead, an AND tree in groups of four. The group signals are kept through synthesis so
+  // that the tree is not remapped into a chain, which it would be under the loop's slack
+  // without wires.
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    assign group_ok[g] = &queue_ok[4*g +: 4];
+  end
+
+  assign half_ok[0] = &group_ok[3:0];
+  assign half_ok[1] = &group_ok[7:4];
+
+  assign go = head_present & half_ok[0] & half_ok[1];
 
   // credits
   qm_enq_credit u_credit (
@@ -310,7 +333,7 @@ module qm_enq_sched import qm_pkg::*; (
     .send            (go),
     .send_count      (column_need),
     .wq_pop          (bank_wq_pop),
-    .bank_open       (bank_open),
+    .bank_open_next  (bank_open_next),
     .bank_busy       (credit_busy)
   );
 

@@ -1,39 +1,71 @@
-// Skid buffers of the four enqueue ports, two entries deep, advancing together
+// Skid buffers of the four enqueue ports, two rows deep. A row holds the entries taken in one
+// cycle, with an empty place for each port that had none, and only the head row is offered to
+// the scheduler, so a port whose buffer ran empty cannot put a newer entry ahead of an older one
+// waiting on another port. The head row also carries, for every queue, a one-hot count of its
+// entries in the row, decoded while the row moves to the head so that the scheduler's loop
+// starts from registers.
 module qm_enq_skid (
-  input  logic        core_clk,
-  input  logic        rst_n,
-  input  logic [3:0]  push,
-  input  logic [19:0] push_queue,
-  input  logic [95:0] push_entry,
-  input  logic        pop,
-  output logic [3:0]  head_valid,
-  output logic [19:0] head_queue,
-  output logic [95:0] head_entry,
-  output logic        full_next
+  input  logic         core_clk,
+  input  logic         rst_n,
+  input  logic [3:0]   push,
+  input  logic [19:0]  push_queue,
+  input  logic [95:0]  push_entry,
+  input  logic         pop,
+  output logic         head_present,
+  output logic [3:0]   head_valid,
+  output logic [19:0]  head_queue,
+  output logic [95:0]  head_entry,
+  output logic [127:0] head_takes,
+  output logic         full_next
 );
 
-  // The entries accepted in one cycle stay together as one batch, with an empty slot for each
-  // port that had none, so a port whose buffer ran empty cannot put a newer entry ahead of an
-  // older one waiting on another port.
-  logic        head_batch_q;
-  logic        spare_batch_q;
-  logic        arrival;
-  logic        head_from_spare;
-  logic        head_load;
-  logic        spare_load;
-  logic        head_batch_next;
-  logic        spare_batch_next;
-  logic [3:0]  head_valid_q;
-  logic [3:0]  spare_valid_q;
-  logic [19:0] head_queue_q;
-  logic [19:0] spare_queue_q;
-  logic [95:0] head_entry_q;
-  logic [95:0] spare_entry_q;
+  // bit 4q+k-1 set: the row gives queue q exactly k entries
+  function automatic logic [127:0] row_takes(input logic [3:0] valid, input logic [19:0] queue);
+    logic [3:0] hit;
+    logic [2:0] count;
+
+    row_takes = '0;
+    for (int q = 0; q < 32; q++) begin
+      for (int i = 0; i < 4; i++) begin
+        hit[i] = valid[i] & (queue[5*i +: 5] == 5'(q));
+      end
+      count = 3'(hit[0]) + 3'(hit[1]) + 3'(hit[2]) + 3'(hit[3]);
+      for (int k = 1; k <= 4; k++) begin
+        row_takes[4*q + k - 1] = count == 3'(k);
+      end
+    end
+  endfunction
+
+  logic         head_batch_q;
+  logic         spare_batch_q;
+  logic         arrival;
+  logic         head_from_spare;
+  logic         head_load;
+  logic         spare_load;
+  logic         spare_fill;
+  logic         head_batch_next;
+  logic         spare_batch_next;
+  logic [3:0]   head_valid_q;
+  logic [3:0]   spare_valid_q;
+  logic [19:0]  head_queue_q;
+  logic [19:0]  spare_queue_q;
+  logic [95:0]  head_entry_q;
+  logic [95:0]  spare_entry_q;
+  logic [127:0] head_takes_q;
+  logic [127:0] push_takes;
+  logic [127:0] spare_takes;
 
   assign arrival = push != '0;
   assign head_from_spare = pop & spare_batch_q;
   assign head_load = pop | ~head_batch_q;
   assign spare_load = ~pop & head_batch_q & ~spare_batch_q;
+
+  // The spare row takes every arrival while it is free, whether or not the head moves, to keep
+  // pop off its load enable. It only counts as a row when spare_load is set.
+  assign spare_fill = arrival & ~spare_batch_q;
+
+  assign push_takes = row_takes(push, push_queue);
+  assign spare_takes = row_takes(spare_valid_q, spare_queue_q);
 
   always_comb begin
     head_batch_next = head_batch_q;
@@ -48,26 +80,31 @@ module qm_enq_skid (
     end
   end
 
+  // row flags
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       head_batch_q <= 1'b0;
       spare_batch_q <= 1'b0;
       head_valid_q <= '0;
       spare_valid_q <= '0;
+      head_takes_q <= '0;
     end else begin
       head_batch_q <= head_batch_next;
       spare_batch_q <= spare_batch_next;
       if (head_from_spare) begin
         head_valid_q <= spare_valid_q;
+        head_takes_q <= spare_takes;
       end else if (head_load) begin
         head_valid_q <= push;
+        head_takes_q <= push_takes;
       end
-      if (spare_load) begin
+      if (spare_fill) begin
         spare_valid_q <= push;
       end
     end
   end
 
+  // row contents
   always_ff @(posedge core_clk) begin
     if (head_from_spare) begin
       head_queue_q <= spare_queue_q;
@@ -76,15 +113,17 @@ module qm_enq_skid (
       head_queue_q <= push_queue;
       head_entry_q <= push_entry;
     end
-    if (spare_load) begin
+    if (spare_fill) begin
       spare_queue_q <= push_queue;
       spare_entry_q <= push_entry;
     end
   end
 
+  assign head_present = head_batch_q;
   assign head_valid = head_valid_q;
   assign head_queue = head_queue_q;
   assign head_entry = head_entry_q;
+  assign head_takes = head_takes_q;
   assign full_next = spare_batch_next;
 
 endmodule
