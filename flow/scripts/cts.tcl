@@ -36,17 +36,17 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
-# Each SRAM hangs on the leaf net of its own ungated tree whose driver is
-# nearest its clock pin, so the macros see the registers' arrival.
+# leaf nets below a clock net, with the centre of each leaf driver
 proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-proc ungated_leaves {root} {
+proc leaf_nets {root} {
   set leaves {}
   set queue [list $root]
   while {[llength $queue]} {
     set queue [lassign $queue net]
     set flops 0
+    set buffers 0
     set source ""
     foreach term [$net getITerms] {
       set inst [$term getInst]
@@ -54,6 +54,7 @@ proc ungated_leaves {root} {
       if {[$term isOutputSignal]} {
         set source $inst
       } elseif {[string match BUF* $name]} {
+        incr buffers
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [$out getNet]
@@ -63,26 +64,99 @@ proc ungated_leaves {root} {
         incr flops
       }
     }
-    if {$flops && $source ne ""} {
-      lappend leaves [list $net {*}[centre [$source getBBox]]]
+    if {$flops && !$buffers && $source ne ""} {
+      lappend leaves [list $net $source {*}[centre [$source getBBox]]]
     }
   }
   return $leaves
 }
-foreach {pin root} $sram_pins {
-  lassign [centre [$pin getBBox]] x y
-  set best $root
+proc nearest_leaf {leaves x y} {
+  set best ""
   set best_distance 1e30
-  foreach leaf [ungated_leaves $root] {
-    lassign $leaf net leaf_x leaf_y
+  foreach leaf $leaves {
+    lassign $leaf net source leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $net
+      set best $leaf
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts "sram clock [[$pin getInst] getName] on [$best getName]"
+  return $best
+}
+
+# A register that the clustering leaves over is hung straight on a branch net,
+# where its wire alone can take the slew past the limit. Each one moves to the
+# nearest leaf net below that branch.
+set moved 0
+foreach net [$block getNets] {
+  set buffers 0
+  set strays {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal]} {
+      continue
+    } elseif {[string match clkbuf_* [$inst getName]]} {
+      incr buffers
+    } elseif {[string match SDFH* [[$inst getMaster] getName]] && [[$term getMTerm] getName] eq "CLK"} {
+      lappend strays $term
+    }
+  }
+  if {!$buffers || ![llength $strays]} {
+    continue
+  }
+  set leaves [leaf_nets $net]
+  foreach term $strays {
+    set leaf [nearest_leaf $leaves {*}[centre [$term getBBox]]]
+    if {$leaf eq ""} {
+      continue
+    }
+    $term disconnect
+    $term connect [lindex $leaf 0]
+    incr moved
+  }
+}
+puts "registers moved from branch to leaf nets: $moved"
+
+# Each SRAM is clocked from the leaf of its own ungated tree nearest its clock
+# pin, so the macros see the registers' arrival. The macro clock pin is as large
+# as a whole cluster, so it gets a copy of the leaf buffer on the same input net
+# instead of loading the leaf.
+set db [ord::get_db]
+set index 0
+foreach {pin root} $sram_pins {
+  set leaf [nearest_leaf [leaf_nets $root] {*}[centre [$pin getBBox]]]
+  if {$leaf eq ""} {
+    $pin connect $root
+    puts "sram clock [[$pin getInst] getName] on [$root getName]"
+    continue
+  }
+  set source [lindex $leaf 1]
+  set master [$source getMaster]
+  if {![string match BUF* [$master getName]]} {
+    $pin connect [lindex $leaf 0]
+    puts "sram clock [[$pin getInst] getName] on [[lindex $leaf 0] getName]"
+    continue
+  }
+  foreach term [$source getITerms] {
+    if {[$term isInputSignal]} {
+      set branch [$term getNet]
+    }
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect $branch
+    } elseif {[$term isOutputSignal]} {
+      $term connect $net
+    }
+  }
+  $pin connect $net
+  $buffer setLocation {*}[$source getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "sram clock [[$pin getInst] getName] on [$net getName] beside [$source getName]"
+  incr index
 }
 
 # legalise the tree buffers

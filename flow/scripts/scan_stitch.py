@@ -171,32 +171,87 @@ def input_net(bterm):
     return net
 
 
+ports_cut = 0
 ties_cut = 0
+output_buffer = tech.getDB().findMaster(plan.env("SCAN_OUT_BUFFER", "BUFx2_ASAP7_75t_L"))
+if output_buffer is None:
+    raise SystemExit("no scan output buffer master")
 
 
-def drive_output(bterm, net):
-    """Drive a scan output from net, in place of the RTL's tie."""
-    global ties_cut
+def unused_name(find, base):
+    name = base
+    index = 0
+    while find(name) is not None:
+        index += 1
+        name = f"{base}_{index}"
+    return name
+
+
+def clear_port_name(net):
+    """Rename a net that carries the name of a port it is not on."""
+    if net is None:
+        return
+    other = block.findBTerm(net.getName())
+    if other is not None and (other.getNet() is None or other.getNet().getId() != net.getId()):
+        net.rename(unused_name(block.findNet, net.getName().replace("[", "_").replace("]", "") + "_tie"))
+
+
+def only_port(net, bterm):
+    loads = [t for t in net.getITerms() if t.isInputSignal()]
+    return not loads and [b.getName() for b in net.getBTerms()] == [bterm.getName()]
+
+
+def place_near(inst, bterm):
+    """Put a new cell inside the core next to a port, for legalisation to finish."""
+    core = block.getCoreArea()
+    master = inst.getMaster()
+    x, y = (int(v * dbu) for v in centre(bterm))
+    x = min(max(x, core.xMin()), core.xMax() - master.getWidth())
+    y = min(max(y, core.yMin()), core.yMax() - master.getHeight())
+    inst.setLocation(x, y)
+    inst.setPlacementStatus("PLACED")
+
+
+def drive_output(bterm, net, bit):
+    """Drive a scan output from net through a buffer, in place of the RTL's tie."""
+    global ports_cut, ties_cut
     target = bterm.getNet()
+    if target is None:
+        raise SystemExit(f"{bterm.getName()} is not connected")
     source = driver(target)
-    # past the port buffer, if there is one
+
+    # A port buffer is reused only when the port is its single load.
     if source is not None and not isinstance(source, odb.dbBTerm) \
-            and source.getInst().getMaster().getName().startswith("BUF"):
+            and source.getInst().getMaster().getName().startswith("BUF") and only_port(target, bterm):
         buffer_in = [t for t in source.getInst().getITerms() if t.isInputSignal()][0]
         tie_net = buffer_in.getNet()
         buffer_in.disconnect()
         buffer_in.connect(net)
+        clear_port_name(tie_net)
     else:
+        # The tie net can also feed register inputs and other ports, and the
+        # netlist writer merges any net named like a port into that port. The
+        # port gets a net and a buffer of its own, and the tie net keeps its
+        # loads under a name of its own.
         tie_net = target
         bterm.disconnect()
-        bterm.connect(net)
+        clear_port_name(tie_net)
+        clear_port_name(block.findNet(bterm.getName()))
+        port_net = odb.dbNet_create(block, bterm.getName())
+        bterm.connect(port_net)
+        buffer = odb.dbInst_create(block, output_buffer, unused_name(block.findInst, f"scan_out_buffer_{bit}"))
+        [t for t in buffer.getITerms() if t.isInputSignal()][0].connect(net)
+        [t for t in buffer.getITerms() if t.isOutputSignal()][0].connect(port_net)
+        place_near(buffer, bterm)
+
     tie = driver(tie_net)
     if tie is None or isinstance(tie, odb.dbBTerm) or not tie.getInst().getMaster().getName().startswith("TIELO"):
         raise SystemExit(f"{bterm.getName()} was driven by {tie.getInst().getName() if tie else 'nothing'}, not a tie")
-    ties_cut += 1
+    ports_cut += 1
     if not [t for t in tie_net.getITerms() if t.isInputSignal()] and not tie_net.getBTerms():
         odb.dbInst_destroy(tie.getInst())
         odb.dbNet_destroy(tie_net)
+        ties_cut += 1
 
 
 # stitch: scan_in to the first SI, each QN to the next SI, the last QN to scan_out
@@ -210,7 +265,7 @@ for bit, clock, order in planned:
             odb.dbNet_destroy(old)
         si.connect(previous)
         previous = qn_net(inst)
-    drive_output(port("scan_out", bit), previous)
+    drive_output(port("scan_out", bit), previous, bit)
 
 # partitions keep their own chains, wired through on the bits the RTL gives them
 through = plan.env("SCAN_THROUGH", "").split()
@@ -247,6 +302,7 @@ for index, name in enumerate(through):
             raise SystemExit(f"no chain {chain} in {through_report or 'an unnamed partition report'}")
         lines.append(f"{2 * index + chain:<6} {fields[1]:<10} {fields[2]:<6} {fields[3]:<11} {fields[4]:<7} "
                      f"through {name} chain {chain}")
+lines.append(f"ports taken off ties {ports_cut}")
 lines.append(f"ties removed {ties_cut}")
 with open(os.path.join(out, "reports", "scan_chains.txt"), "w") as report:
     report.write("\n".join(lines) + "\n")
