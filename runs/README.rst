@@ -41,3 +41,14 @@ without fill.
      - 0
      - 4,234 um2
      - bank-first-signoff
+   * - bank-3
+     - qm_bank
+     - d3526e0
+     - final, GDS, views
+     - +13.6
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 4,228 um2
+     - bank-first-signoff

@@ -53,3 +53,45 @@ clock-tree settings.
      - failed, 44 registers (scan stitcher)
    * - Clock-pin slew at TT
      - 70.6 ps, 31 pins over 60 ps
+
+After the fixes (run bank-3, commit d3526e0), the same sign-off groups passed in full:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 44 s
+   PASS  equiv        6 of 6 items passed, 147 s
+   PASS  electrical   25 of 25 items passed, 156 s
+   PASS  slack        72 of 72 items passed, 159 s
+   PASS  rtl          6 of 6 items passed, 222 s
+   PASS  clocks       20 of 20 items passed, 294 s
+   PASS  ir           2 of 2 items passed, 530 s
+   figures: synth_cells=24913 cell_area_um2=4228.3 power_mw=38.322 setup_slack_ns=0.013561 hold_slack_ns=0.013928
+   SIGNOFF PARTIAL qm_bank (not signed off): 19 passed
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - bank-2
+     - bank-3
+   * - Registers proved equal to the synthesised netlist
+     - 3,893 of 3,937
+     - 3,937 of 3,937
+   * - Worst clock-pin slew at TT
+     - 70.6 ps
+     - 44.9 ps
+   * - Port-register skew at SS
+     - 37.2 ps
+     - 22.5 ps
+   * - Setup slack at SS
+     - +16.3 ps
+     - +13.6 ps
+   * - Hold slack at FF
+     - +11.4 ps
+     - +13.9 ps
+   * - Power
+     - 38.2 mW
+     - 38.3 mW
+
+The function group (bench, coverage, mutants, gate simulation) and the decks were not part of
+this run.

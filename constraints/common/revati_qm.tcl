@@ -82,6 +82,10 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # Reset pins
 # core_rst_n and fab_rst_n have no clock outside. They reach the qm_rst_sync first stages, and in test mode
 # every register through the bypass, so we bound those paths to one core period and drop hold.
+# The zero input delays only give the pins a launch clock, because OpenSTA's check_setup counts an
+# endpoint that only a max delay from an unclocked port reaches as unconstrained.
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$fabric 0 [get_ports fab_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 

@@ -118,6 +118,30 @@ else:
         keep_out(inst, halo)
         print(f"page table {inst.getName()} at ({table_x:.3f}, {y:.3f}) MY")
 
+    # The channel arms carry wires only. Left open, they drew the skid buffers
+    # and part of the scheduler loop out towards the enqueue pins, and port
+    # buffers at the mouths left the response registers a whole arm of wire to
+    # drive. Their rows are cut rather than blocked, so that no tap or repair
+    # buffer lands there either.
+    channel_y0 = top["south_y"] + bank_h
+    channel_y1 = top["north_y"]
+    keep = [(spine_x0, top["east_x"])]
+    for row in list(block.getRows()):
+        origin_x, origin_y = row.getOrigin()
+        if not to_dbu(channel_y0) <= origin_y < to_dbu(channel_y1):
+            continue
+        site = row.getSite()
+        site_w = site.getWidth()
+        name, orient, spacing = row.getName(), row.getOrient(), row.getSpacing()
+        odb.dbRow_destroy(row)
+        for index, (x0, x1) in enumerate(keep):
+            first = -(-(to_dbu(x0) - origin_x) // site_w)
+            last = (to_dbu(x1) - origin_x) // site_w
+            if last > first:
+                odb.dbRow_create(block, f"{name}_{index}", site, origin_x + first * site_w, origin_y,
+                                 orient, "HORIZONTAL", last - first, spacing)
+    print(f"channel arms without rows, y {channel_y0:.3f} to {channel_y1:.3f}")
+
 # pins
 layer_cache = {}
 

@@ -61,7 +61,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_
 
 # Legal positions already here, so that the keep-out and tap checks read a
 # real placement. The stitching and repair then start from legal rows.
-detailed_placement
+set legalise_args {}
+if {[env_or PLACE_MAX_DISPLACEMENT ""] ne ""} {
+  lappend legalise_args -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+}
+detailed_placement {*}$legalise_args
 global_connect
 estimate_parasitics -placement
 

@@ -29,7 +29,11 @@ repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN) -repair_tns 100 -v
 
 # legalisation
 set_placement_padding -global -left 0 -right 0
-detailed_placement
+set legalise_args {}
+if {[env_or PLACE_MAX_DISPLACEMENT ""] ne ""} {
+  lappend legalise_args -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+}
+detailed_placement {*}$legalise_args
 optimize_mirroring
 check_placement -verbose
 global_connect
