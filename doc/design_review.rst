@@ -51,10 +51,11 @@ way.
        old data, and every later transfer was one phase off. A core reset alone gave the mirror
        case.
      - Each side leaves reset waiting for the other's handshake signal to go low. Held data has
-       no reset. The core-reset state is passed to the fabric side, stretched to two fabric
-       cycles, and transfers during or across a core reset end in ERROR.
-     - Bench run resets (each reset alone in mid-transfer and mid-traffic, and an access in
-       the first cycle after it ends), and the message model with resets
+       no reset. The core-reset state is passed to the fabric side and held until the fabric
+       side has seen it, and transfers during or across a core reset end in ERROR.
+     - Bench run resets (each reset alone in mid-transfer and mid-traffic, an access in the
+       first cycle after it ends, and reads and writes swept across the end of a core reset),
+       and the message model with resets
    * - R5
      - medium
      - A page-table row holds two slots and the macro has no write mask. Writing slot 2 and then
@@ -120,7 +121,9 @@ way.
        in the skid buffers until the dequeue side makes room, and the former drop counters count
        held cycles (``LIMIT_HOLD``). Admission moves to the ingress pipe. The cost, one queue at
        its limit holding all four ports, is stated in the interface specification.
-     - Bench run registers (queues held at lowered limits, with ``LIMIT_HOLD`` read back)
+     - Bench run registers (queues held at lowered limits, with ``LIMIT_HOLD`` read back for
+       every held port, and a held entry that must go ahead three cycles after the request
+       that made room for it)
    * - C3
      - medium
      - The AHB-Lite manager leaves reset on the pin and can start a transfer while the
@@ -140,7 +143,9 @@ way.
      - After a fabric reset, and after a core-reset ERROR, the fabric side waits 16 fabric
        cycles (40 ns, longer than the 30 ns that a stray acknowledge can take) and then until
        acknowledge is low before it starts a transfer.
-     - Bench run resets (fabric and core resets in mid-transfer), and the message model with resets
+     - Bench run resets (fabric and core resets in mid-transfer, transfers during the wait after
+       a core-reset ERROR, and a write cut off by a fabric reset followed by a write elsewhere
+       that must be performed once), and the message model with resets
 
 Worked through and found sound in the first review: the page and slot arithmetic (the 224-entry
 cap and 128 pages per bank), the 30-bit SEC-DED word, youngest-wins forwarding with in-order
@@ -152,6 +157,8 @@ IR-drop limit as 1.0% in the bank and 2.0% at the top.
 
 The bench also has the runs workload (sustained uniform traffic, which measures the rate and
 gives the activity for power, then an idle window), random (random traffic judged exactly, then
-heavier phases), registers (the register map, ERROR responses, ECC injection and counters) and
-mbist (every macro passing, then a stuck bit in a bank macro and in a page-table macro, with the
-results read over AHB-Lite).
+heavier phases), registers (the register map, ERROR responses, ECC injection and counters), mbist
+(every macro passing, results kept after exit, and a core reset with ``mbist_mode`` held high)
+and mbist_fault (stuck bits in bank macros and in the page-table macros, including bits that are
+stuck only while the descending elements run, with the results read over AHB-Lite during and
+after each run).

@@ -195,11 +195,15 @@ Each queue is a first-in first-out list. Entries taken in one cycle are placed i
 (port 0 first), and entries taken in different cycles in cycle order. Entries of one cycle
 that name different queues do not affect each other's order.
 
-The entries taken in one cycle form a set, and a set goes ahead as a whole or waits as a whole.
-Normally it goes ahead in the cycle after it was taken. It waits, in the port's two-entry skid
-buffer, while any of these holds:
+The entries taken in one cycle form a set. The skid buffers, two entries deep on each port, hold
+a set together, and the set that is checked is always the oldest one taken. It goes ahead as a
+whole or waits as a whole. Normally it goes ahead in the cycle after it was taken. It waits while
+any of these holds:
 
-* A bank column that it writes has too few free write-queue places for the set.
+* A bank that it writes had fewer than eight free write-queue places in one of its four columns
+  at the start of the previous cycle (the writes of that cycle's set are not counted).
+  When a queue's entries run past the end of its page, the bank of the next page counts as
+  written too.
 * A queue whose tail crosses into a new page with this set has no next page yet.
 * The set would take a queue past its limit (see Queue limits below).
 
@@ -313,12 +317,20 @@ than 224 entries because a write above 224 sets the register to 224. No entry is
 discarded. A set in which an entry would take its queue past the limit waits in the skid
 buffers, with ready falling as they fill, until the dequeue side has made room.
 
-The check counts every entry whose set has gone ahead, also one that is not visible yet, and
-subtracts the entries taken by requests up to two cycles earlier. A set in cycle *s* goes ahead
-only when, for every queue *q* that it names,
+The check counts every entry whose set has gone ahead, also one that is not visible yet. It
+sees the entries of a request leave two cycles after the request's head stage, which is three
+cycles after the request was taken. A set in cycle *s* goes ahead only when, for every queue *q*
+that it names,
 
    (entries of *q* whose sets went ahead before cycle *s*) − (entries returned to requests
-   taken before cycle *s* − 1) + (entries of the set for *q*) ≤ limit of *q*.
+   taken before cycle *s* − 2) + (entries of the set for *q*) ≤ limit of *q*.
+
+The room made by a request taken in cycle *r* can therefore be used by a set that goes ahead in
+cycle *r* + 3 or later, never earlier. A set that waits only for that room goes ahead in cycle
+*r* + 3, so its entries are returned to requests taken in *r* + 6 or later. For example, take
+queue 9 at its limit of 4 entries, in lanes 0 to 3, with one more entry waiting for it. Requests
+for queue 9 in cycles 100 to 106 return the four in cycle 108, nothing for the requests of
+cycles 101 to 105, and the waiting entry for the request of cycle 106.
 
 Because the whole set waits, one queue at its limit holds all four ports, also entries for other
 queues (head-of-line blocking). Two entries of one set for a queue with one free place both wait,
@@ -326,10 +338,12 @@ even though the first would fit. A queue whose limit is lowered below its occupa
 entries and takes new ones once the occupancy has dropped far enough. A queue with limit 0 takes
 no entry at all, and any entry for it blocks every port until its limit is raised.
 
-``LIMIT_HOLDN`` counts the cycles in which the head entry of port N's skid buffer, placed in
-port order among the entries of its set for the same queue, would take that queue past its
-limit. Only the entry that crosses the limit counts, so in the two-entry example above only the
-second port counts. A cycle is counted whether or not the set is also held for another reason.
+``LIMIT_HOLDN`` counts every cycle in which port N has an entry in the waiting set and the queue
+of that entry lacks room for all the set's entries to it. Every such port counts, so with queue 3
+one entry below its limit and a set with one entry for queue 3 from each of ports 0 and 1, both
+``LIMIT_HOLD0`` and ``LIMIT_HOLD1`` count, while a port of the same set whose queue has room does
+not. A cycle is counted whether or not the set is also held for another reason, and the counter
+increments one cycle after the held cycle.
 
 A limit written over AHB-Lite is in force before the write's transfer completes. Sets that go
 ahead during the transfer can be checked against either value.
@@ -409,12 +423,15 @@ The bank of a response is the bank that holds the page of its entries (see Stora
 Error injection
 ~~~~~~~~~~~~~~~
 
-Writing ``ECC_INJECT`` with mode 1 (single) or 2 (double) arms it for one bank. The next entry
-placed in that bank, in enqueue order (cycle, then port), is stored with codeword bit 0 inverted
-(single) or bits 0 and 1 inverted (double), and ``ECC_INJECT[8]`` (armed) then clears. Bank and
-mode keep the written values. Writing mode 0 or 3 disarms it. An entry that is waiting in a
-skid buffer when the write takes effect can be the one that is hit, so a test that wants to hit
-a chosen entry arms the injection while the block is idle and waits until armed reads 1.
+Writing ``ECC_INJECT`` with mode 1 (single) or 2 (double) arms it for one bank. The arm applies
+to the next entry written to that bank, in enqueue order (cycle, then port), by a set that goes
+ahead at least one cycle after the write's transfer has completed. That entry is stored with
+codeword bit 0 inverted (single) or bits 0 and 1 inverted (double), and ``ECC_INJECT[8]``
+(armed) then clears. Bank and mode keep the written values. Writing mode 0 or 3 disarms it. A
+set that goes ahead while the write's transfer is in progress may or may not take the arm, so a
+test that wants to hit a chosen entry arms the injection while the block is idle and waits until
+armed reads 1. Two injections are at least two cycles apart, so a set that goes ahead in the
+cycle after an injection takes none, even if ``ECC_INJECT`` was armed again in between.
 
 The bank of entry *j* of queue *q* is (*q* + (*j* div 16)) mod 4, with *j* counted from 0 since
 the last reset and the division result taken mod 16.
@@ -525,9 +542,7 @@ it to zero. A register write is performed in the core domain before its transfer
 
 Bits not listed read 0. A counter that is cleared in the same core cycle as it would count keeps
 0, so that event is not counted. A ``QCOUNT`` read returns the occupancy of one core cycle
-between the address phase and the end of the transfer. ``ECC_INJECT`` written in the same core
-cycle as an armed injection is taken applies the old setting to the hit entry and then holds the
-new one.
+between the address phase and the end of the transfer.
 
 ``STATUS[0]`` is set from the cycle in which the core domain sees ``mbist_mode`` rise until the
 re-initialisation after MBIST exit ends. ``STATUS[1]`` is set from the start of a run until its
@@ -542,7 +557,10 @@ Memory BIST
 MBIST mode tests all 34 SRAM macros with March C- (up w0, up r0 w1, up r1 w0, down r0 w1,
 down r1 w0, up r0, with all-zero and all-one words). One engine in each bank tests its eight
 256x32 macros and one at the top tests the two 128x64 page-table macros, all at the same time.
-Entering MBIST mode ends functional operation and every queue is empty after it.
+Every engine performs one operation a cycle, element after element, so on a 256-word macro the
+down r0 w1 element runs from about 1,280 to 1,790 cycles after the engines start, and on a
+128-word macro from about 640 to 895. Entering MBIST mode ends functional operation and every
+queue is empty after it.
 
 Entry and run
 ~~~~~~~~~~~~~
@@ -562,8 +580,10 @@ Entry and run
 
 A whole run, from the pin's rise to ``mbist_done``, takes about 2,620 cycles and must take fewer
 than 8,000. If ``mbist_mode`` is held high through a core reset, the block enters MBIST mode in
-the same way once the reset ends (cycle *a* is then the first cycle out of reset, and ready can
-be high for the first three cycles).
+the same way once the reset ends. Cycle *a* is then the first cycle out of reset, and the ready
+outputs can be high in cycles *a* to *a* + 3 while the mode synchronizer fills, and fall in *a*
++ 4. Entries taken in those cycles are lost like any other when MBIST mode ends, and requests
+taken in them are answered normally.
 
 Results
 ~~~~~~~
@@ -574,18 +594,79 @@ so for one stuck bit it is the address of that bit. A macro that passed reads 0.
 registers clear when a run starts and are written when it completes, and they can be read over
 AHB-Lite in MBIST mode and after it, until the next run starts or a core reset.
 
-.. list-table:: Macro numbering in the result map
+Memory test map
+~~~~~~~~~~~~~~~
+
+Each macro has one result register. The instance paths are given from a testbench that places
+the block as ``dut``, because the SRAM models pick the macro of a stuck bit by comparing this
+path with their own hierarchical name. Half 1 of a column holds rows 256 to 511, so a first
+failing address *x* in half *h* is bank row 256\ *h* + *x*. A first failing address in a
+page-table macro is a row that holds one slot pair of one queue of that parity (see Page table in
+the Revati-QM design specification).
+
+.. list-table:: Memory test map
    :header-rows: 1
-   :widths: 25 75
+   :widths: 18 12 14 38 18
 
    * - Register
-     - Macro
-   * - ``MBIST_BANKb_MACROm``
-     - Bank b, column m div 2, half m mod 2 (half 1 holds rows 256 to 511)
+     - Offset
+     - Engine
+     - Instance path
+     - Place
+   * - ``MBIST_BANKb_MACRO0``
+     - 0x200 + 32b
+     - bank b
+     - ``dut.u_bankb.gen_column[0].u_column.gen_half[0].u_sram.u_macro``
+     - bank b, column 0, half 0
+   * - ``MBIST_BANKb_MACRO1``
+     - 0x204 + 32b
+     - bank b
+     - ``dut.u_bankb.gen_column[0].u_column.gen_half[1].u_sram.u_macro``
+     - bank b, column 0, half 1
+   * - ``MBIST_BANKb_MACRO2``
+     - 0x208 + 32b
+     - bank b
+     - ``dut.u_bankb.gen_column[1].u_column.gen_half[0].u_sram.u_macro``
+     - bank b, column 1, half 0
+   * - ``MBIST_BANKb_MACRO3``
+     - 0x20C + 32b
+     - bank b
+     - ``dut.u_bankb.gen_column[1].u_column.gen_half[1].u_sram.u_macro``
+     - bank b, column 1, half 1
+   * - ``MBIST_BANKb_MACRO4``
+     - 0x210 + 32b
+     - bank b
+     - ``dut.u_bankb.gen_column[2].u_column.gen_half[0].u_sram.u_macro``
+     - bank b, column 2, half 0
+   * - ``MBIST_BANKb_MACRO5``
+     - 0x214 + 32b
+     - bank b
+     - ``dut.u_bankb.gen_column[2].u_column.gen_half[1].u_sram.u_macro``
+     - bank b, column 2, half 1
+   * - ``MBIST_BANKb_MACRO6``
+     - 0x218 + 32b
+     - bank b
+     - ``dut.u_bankb.gen_column[3].u_column.gen_half[0].u_sram.u_macro``
+     - bank b, column 3, half 0
+   * - ``MBIST_BANKb_MACRO7``
+     - 0x21C + 32b
+     - bank b
+     - ``dut.u_bankb.gen_column[3].u_column.gen_half[1].u_sram.u_macro``
+     - bank b, column 3, half 1
    * - ``MBIST_PT0``
-     - Page-table macro of the even queues
+     - 0x280
+     - top
+     - ``dut.u_page_table.g_port[0].u_sram.u_macro``
+     - top, page table of the even queues
    * - ``MBIST_PT1``
-     - Page-table macro of the odd queues
+     - 0x284
+     - top
+     - ``dut.u_page_table.g_port[1].u_sram.u_macro``
+     - top, page table of the odd queues
+
+Bank b is ``u_bank0`` to ``u_bank3`` in the path, for example
+``dut.u_bank2.gen_column[2].u_column.gen_half[1].u_sram.u_macro`` for ``MBIST_BANK2_MACRO5`` at
+0x254.
 
 A write of 1 to ``MBIST_CTRL[0]`` while ``mbist_done`` is high starts a new run without leaving
 MBIST mode: ``mbist_done`` and ``mbist_fail`` fall, the results clear, and they are written
@@ -650,12 +731,12 @@ at *j* = 0.
 
 The fabric side keeps working during a core reset and answers for the core domain. A transfer
 whose address phase comes at least 8 ``fab_clk`` cycles after ``core_rst_n`` is sampled low,
-and before it is sampled high, gets ERROR at once (the two-cycle ERROR response with no wait
-state before it), also while the fabric side is still in its 16-cycle wait after an earlier
-ERROR. A transfer whose address phase comes at least 12 ``fab_clk`` cycles after ``core_rst_n``
-is sampled high is served normally, with at most 40 wait states. A transfer that overlaps these
-windows, including one that is in its data phase when the reset begins, ends either OKAY (the
-core performed it before its reset) or ERROR. A write that ends in ERROR is never performed
+and at least 20 before it is sampled high, gets the two-cycle ERROR response after at most 16
+wait states, or at most 20 when it is the first transfer after a fabric reset. A transfer whose
+address phase comes at least 12 ``fab_clk`` cycles after ``core_rst_n`` is sampled high is
+served normally, with at most 40 wait states. A transfer that overlaps these windows, including
+one that is in its data phase when the reset begins, ends either OKAY (the core performed it
+before its reset) or ERROR. A write that ends in ERROR is never performed
 after the reset, and the reset clears every register it could have written before.
 
 Fabric reset
@@ -671,7 +752,8 @@ While ``fab_rst_n`` is low the manager is in reset too and must not start transf
 ``fab_clk`` cycles after the pin is first sampled high, but the manager can start a transfer in
 the first cycle after the pin rises. Such a transfer is captured, ``ahb_hreadyout`` stays low
 while the synchronized reset is active, and the transfer is then served normally. The first
-transfer after a fabric reset, whenever it comes, ends OKAY after at most 40 wait states.
+transfer after a fabric reset, whenever it comes, ends OKAY after at most 40 wait states, unless
+the core is in reset (see Core reset).
 
 
 Where requests meet
@@ -705,7 +787,8 @@ the ports show.
    * - Counter clear and count in the same cycle
      - The clear wins and the event of that cycle is not counted.
    * - ``ECC_INJECT`` write and a taken injection in the same cycle
-     - The hit entry gets the old setting, and the new setting is then held.
+     - The hit entry gets the old setting, and the written bank and mode are then held. The
+       written arm can be cleared together with the old one, so armed reads 0 or 1.
    * - Start write to ``MBIST_CTRL`` while a run is in progress or outside MBIST mode
      - Ignored.
    * - A read of a row whose write still waits in a bank write queue

@@ -149,9 +149,12 @@ Page table
 
 The page table maps each (queue, slot) to a 7-bit page id: 32 × 16 = 512 entries. Split by queue
 parity over the two 128x64 macros, each holds 16 queues × 16 slots = 256 entries in 128 rows, so
-a row holds a slot pair 2\ *k*, 2\ *k* + 1 of one queue at row {*q*\ [4:1], *s*\ [3:1]}. The even
-slot's page is in bits [6:0] and the odd slot's in bits [38:32]. The macro has no write mask, so
-every write writes the whole row, and the allocator arranges that it never needs the old row:
+a row holds a slot pair 2\ *k*, 2\ *k* + 1 of one queue. Slot *s* of queue *q* is at row
+{*q*\ [4:1], *s*\ [3:1]} of the macro of *q*'s parity, with the even slot's page in bits [6:0]
+and the odd slot's in bits [38:32]. A read has a fixed latency of three cycles: the request is
+registered at the macro inputs, the macro is clocked, and the page is selected into an output
+register. The macro has no write mask, so every write writes the whole row, and the allocator
+arranges that it never needs the old row:
 
 * Preallocating an even slot 2\ *k* writes the new page with an empty odd half. The odd slot is
   not allocated yet.
@@ -170,13 +173,14 @@ Skid buffers and the set
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each port has a two-entry skid buffer, so ``enqN_ready`` can come from a register. One ready
-register drives all four ports, ANDed with the inverted synchronized core reset and forced low
-while MBIST mode is being entered or is active. The four buffers hold two rows, one row per
-acceptance cycle, and advance together, all or nothing. A port that was idle in a cycle leaves
-its place in that row empty, and while the head row waits a new entry on such a port goes into
-the second row, not into the empty head place. The head row is the cycle's set. That is what
-keeps the order rule across ports and cycles: a set either goes ahead whole, in port order, or
-waits whole, and no later entry can join it.
+register drives all four ports (see Resets for its gating), and it is forced low while MBIST
+mode is being entered or is active. The four buffers hold two rows, and each row holds the
+entries accepted in one cycle together as a set. The rows advance together, all or nothing. A
+port that was idle in a cycle leaves its place in that row empty, and while the head row waits
+a new entry on such a port goes into the second row, not into the empty head place. The set that
+the scheduler checks is therefore always the oldest group accepted. That is what keeps the order
+rule across ports and cycles: a set either goes ahead whole, in port order, or waits whole, and
+no later entry can join it.
 
 Scheduler loop
 ~~~~~~~~~~~~~~
@@ -189,7 +193,8 @@ next-valid bit.
 
 A set goes ahead only if, for every entry:
 
-* the column it writes has credit for all entries of the set to that column,
+* every bank that the set writes had at least eight credits in each of its columns one cycle
+  earlier (see Credits),
 * every queue whose tail crosses a page boundary in this set has next-valid, and
 * its queue stays within its limit and the 224 cap.
 
@@ -200,19 +205,35 @@ preallocation of slot *s* + 2.
 Credits
 ~~~~~~~
 
-There are 16 credit counters, one per bank column, each reset to ``WQ_DEPTH``. A write sent to a
-column takes one, and each ``wq_pop`` pulse of that column gives one back. On uniform traffic the
-3.6 entries a cycle spread over 16 columns, so each column takes 3.6 / 16 = 0.225 writes a cycle
+There are 16 credit counters, one per bank column, each reset to ``WQ_DEPTH``. The counting is
+exact: a write sent to a column takes one credit, and each ``wq_pop`` pulse of that column gives
+one back. The check is coarser, because counting a set's writes per column would lengthen the
+scheduler loop. A set goes ahead only if every bank that it writes has at least four free places
+in each of its four columns after every earlier set, which covers the worst case of all four
+entries in one column. When a queue's entries run past the end of its tail page, the bank of the
+next page is written too and is checked as well. The loop cannot wait for the writes of the set
+before it, so each bank has a registered open flag, set when every one of its four columns has
+at least eight credits after the writes already sent. The set of the cycle in between takes at
+most four places of one column, so the next set still finds four.
+
+``WQ_DEPTH`` must be at least 4 for a set of four entries for one column to fit at all, and at
+least 8 for the registered flag ever to open, or the ports stall for good. The allowed range of
+8 to 24 meets both. On uniform traffic the 3.6 entries a cycle spread over 16 columns, so each column takes 3.6 / 16 = 0.225 writes a cycle
 on average. A column's macro can pop once in every cycle in which its bank is not reading. The
 dequeue side reads about one row a cycle spread over four banks, so a macro is free for pops in
 about three cycles out of four, and the write queue runs at 0.225 / 0.75 = 0.3 of its rate.
 
 The credit loop is about five cycles: schedule in *s*, bank port in *s* + 1, push at the end of
 *s* + 2, first pop in *s* + 3, pulse back and counted by *s* + 5. A column fed one write every
-cycle therefore needs about five credits, and the planned 16 also absorb a burst in which all
-four ports hit one column (net three more entries a cycle) for about four cycles. The smallest
-allowed depth of 8 still covers the loop, so the sustained rate holds over the whole range 8 to
-24. The workload run measures it.
+cycle therefore needs about five credits above the threshold of eight. The planned 16 leave
+eight, which also absorb a burst in which all four ports hit one column (net three more entries
+a cycle) for about two cycles. At the smallest allowed depth of 8 a bank opens only with its
+write queues empty, which the average of about 1.1 writes in flight per column allows often, but
+a burst holds the ports. The workload run measures the rate at the planned depth.
+
+We keep 16. At that depth the bank synthesizes to 24,921 cells in the flow, buffers included,
+close to the plan of about 24,000 in Floorplan below. Each unit of depth costs about 1,260 cells
+(14,855 at a depth of 8 and 34,586 at 24).
 
 Preallocation
 ~~~~~~~~~~~~~
@@ -239,6 +260,12 @@ lets a queue exceed its limit. A set that would take any queue past its limit wa
 buffers, and the per-port ``LIMIT_HOLD`` counters count the cycles. The cost is head-of-line
 blocking: one queue at its limit holds all four ports. Admission belongs to the ingress pipe,
 which sees ``nonempty`` and can read each queue's count.
+
+To keep the subtraction and the compare out of the scheduler loop, the room of each queue for
+one to four more entries is registered a cycle ahead, from the head position of that cycle. The
+head register is written at the end of the head stage, so a dequeue's room reaches the scheduler
+two cycles after its head stage, which is three cycles after the request. The interface
+specification states the resulting rule at the ports.
 
 Crossbar and visibility
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,7 +320,7 @@ head slot (mod 16, from the current tail state):
    * - 1
      - The tail page
    * - 2 or more
-     - A page-table read, which returns within three cycles
+     - A page-table read, which returns three cycles later
 
 While the next head page is not valid it is reloaded every cycle from the tail state. This is the
 case of a shallow queue that drains and refills at full rate: the head enters the tail's slot
@@ -425,7 +452,9 @@ sees even the shortest legal core reset, and every request raised before it saw 
 still seen by the core side, which leaves its waiting state only once its flag is low and the
 request is low. The Models section below shows the failure that this rule prevents.
 While the fabric side sees the core in reset it answers every transfer with ERROR, and the
-outstanding one too.
+outstanding one too. It answers only from its idle state, so a transfer that comes during the
+16-cycle wait after an earlier ERROR, or after a fabric reset, sits out the rest of the wait
+first. That is where the wait states before a core-reset ERROR come from.
 
 The AHB address-phase register captures whenever ``ahb_hsel``, ``ahb_htrans[1]`` and
 ``ahb_hready`` are high, also while the synchronized fabric reset is still active after the pin
@@ -535,11 +564,16 @@ Resets
 
 Every flop has a synchronous reset, because ASAP7 scan flops have no asynchronous reset. Each
 reset pin goes through a ``qm_rst_sync`` of two flops in its own domain, and in test mode the
-synchronizer output is bypassed from the pin. Each ready output is its register ANDed with the
-inverted synchronized reset, so no port accepts a transfer while the logic behind it is in reset.
-Because the synchronizer takes two cycles, transfers in the two cycles before the synchronized
-reset takes effect are accepted and then cleared by it. The interface specification states this
-for each domain.
+synchronizer output is bypassed from the pin. Each ready register resets to 1, and its output is
+ANDed with the inverted synchronized reset and the inverted MBIST re-initialisation. No port
+accepts a transfer while the logic behind it is in reset, and both ports are ready in the first
+cycle after the reset or the re-initialisation ends. Because the synchronizer takes two cycles,
+transfers in the two cycles before the synchronized reset takes effect are accepted and then
+cleared by it. The interface specification states this for each domain.
+
+The response register resets its data together with its valid bit, and the return register
+already zeroes the lanes outside the mask, so the mask, error and data fields read zero whenever
+``deq_rsp_valid`` is low.
 
 The banks take the top's synchronized core reset, ORed with the MBIST re-initialisation, and
 register it once before use, which gives the partition a register at its reset port.
@@ -838,8 +872,8 @@ The other decisions follow the plan and are stated where the plan was silent:
   has no page-table path.
 * A page-table read that returns makes the next head page valid at the end of that cycle, and no
   bypass into a crossing in the same cycle was needed.
-* The room check uses the registered head position, which is conservative by one cycle of
-  dequeues.
+* The room check may see a dequeue late, which only holds a set longer. The RTL sees it two
+  cycles after the head stage (see Room check).
 
 What they leave out
 ~~~~~~~~~~~~~~~~~~~

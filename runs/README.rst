@@ -52,3 +52,36 @@ without fill.
      - 0
      - 4,228 um2
      - bank-first-signoff
+   * - top-1
+     - revati_qm
+     - 5095403
+     - placed
+     - -179 (stopped)
+     - -
+     - not timed
+     - not routed
+     - not routed
+     -
+     - top-placement
+   * - top-6
+     - revati_qm
+     - eaa65c0
+     - placed
+     - -120.6
+     - -3,115
+     - not timed
+     - not routed
+     - not routed
+     -
+     - top-placement
+   * - top-7
+     - revati_qm
+     - eaa65c0
+     - placed
+     - +1.3
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     -
+     - top-placement

@@ -1,4 +1,4 @@
-// Constants and helpers of the revati_qm testbench
+// Constants and shared functions of the revati_qm testbench
 package qm_tb_pkg;
 
   timeunit 1ns;
@@ -10,6 +10,8 @@ package qm_tb_pkg;
   localparam int VISIBILITY = 4;
   localparam int MARCH_CYCLES = 2560;
   localparam int MBIST_LIMIT = 8000;
+  localparam int RESET_ERROR_WAITS = 16;
+  localparam int RESET_ERROR_WAITS_FIRST = 20;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;

@@ -154,6 +154,8 @@ module revati_qm_tb;
   int limit_model [QUEUES];
   request_t pending [$];
   longint last_transfer_edge;
+  int probe_queue;
+  longint probe_returns [$];
 
   longint enq_entries_seen;
   longint deq_entries_seen;
@@ -338,6 +340,7 @@ module revati_qm_tb;
       end
     end
 
+    if (q == probe_queue && taken > 0) probe_returns.push_back(request.accept_cycle);
     repeat (taken) void'(model_queue[q].pop_front());
     dequeued_total[q] += longint'(taken);
     deq_entries_seen += longint'(taken);
@@ -374,6 +377,13 @@ module revati_qm_tb;
       core_reset_active = 0;
       core_release_edge = cycle;
       ne_valid_from = cycle + 12;
+      // with mbist_mode high the block enters MBIST mode again, from the first cycle out of reset
+      if (mbist_level) begin
+        mbist_rise_edge = cycle + 2;
+        mbist_window = 1;
+        mbist_done_seen = 0;
+        ne_valid_from = far_cycle;
+      end
     end
 
     // MBIST mode pin
@@ -391,7 +401,7 @@ module revati_qm_tb;
         if (mbist_fall_edge - mbist_rise_edge > 12) clear_model();
       end
     end
-    if (checks_on && mbist_level && mbist_done_last && !mbist_done && !mbist_restarting) fail("mbist_done fell in MBIST mode");
+    if (checks_on && mbist_level && mbist_done_last && !mbist_done && !mbist_restarting && !core_reset_active) fail("mbist_done fell in MBIST mode");
     if (mbist_level && mbist_done && !mbist_done_last && !mbist_done_seen) begin
       mbist_done_seen = 1;
       mbist_cycles = cycle - mbist_rise_edge;
@@ -773,7 +783,7 @@ module revati_qm_tb;
 
   logic [11:0] unmapped_addresses [9] = '{12'h00c, 12'h014, 12'h01c, 12'h050, 12'h0fc, 12'h288, 12'h2fc, 12'h400, 12'hffc};
 
-  // sequencing helpers
+  // sequencing tasks
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge core_clk);
   endtask
@@ -1159,8 +1169,22 @@ module revati_qm_tb;
     check_counts();
   endtask
 
+  int reset_error_waits;
+
+  // wait states before ERROR during a core reset, counting the first ERROR cycle out
+  task automatic check_reset_error(input string what, input bit error, input bit aborted, input bit after_fabric_reset);
+    int bound;
+    bound = after_fabric_reset ? RESET_ERROR_WAITS_FIRST : RESET_ERROR_WAITS;
+    if (aborted || !error) fail($sformatf("%s during the core reset: no ERROR", what));
+    else begin
+      if (ahb_last_waits - 1 > reset_error_waits) reset_error_waits = ahb_last_waits - 1;
+      if (ahb_last_waits - 1 > bound) fail($sformatf("%s during the core reset: ERROR after %0d wait states", what, ahb_last_waits - 1));
+    end
+  endtask
+
   // R4 and R7: each reset alone, in mid-traffic and mid-transfer
   task automatic test_resets();
+    logic [7:0] previous;
     logic [31:0] value;
     bit error;
     bit aborted;
@@ -1185,13 +1209,28 @@ module revati_qm_tb;
     else if (!error && value[7:0] != 8'h23) fail($sformatf("read across the core reset returned %08h", value));
     wait_fab(10);
 
-    // every transfer during the core reset gets ERROR without wait states
+    // every transfer during the core reset gets ERROR, also one that meets the wait after an
+    // earlier ERROR, or one that follows a fabric reset
     ahb_transfer(0, REG_ID, 3'd2, '0, -1, value, error, aborted);
-    if (!error || ahb_last_waits != 1) fail($sformatf("read during the core reset: error %b after %0d cycles", error, ahb_last_waits));
+    check_reset_error("read", error, aborted, 0);
     ahb_transfer(1, word_address(REG_QLIMIT, 4), 3'd2, 32'h99, 0, value, error, aborted);
-    if (!error || ahb_last_waits != 1) fail($sformatf("write during the core reset: error %b after %0d cycles", error, ahb_last_waits));
+    check_reset_error("write", error, aborted, 0);
     ahb_transfer(0, word_address(REG_QCOUNT, 20), 3'd2, '0, 1, value, error, aborted);
-    if (!error || ahb_last_waits != 1) fail($sformatf("read during the core reset: error %b after %0d cycles", error, ahb_last_waits));
+    check_reset_error("read", error, aborted, 0);
+    for (int gap = 0; gap < 22; gap++) begin
+      if (gap == 0) ahb_start_now = 1;
+      else wait_fab(gap - 1);
+      ahb_transfer(1'(gap), word_address(REG_QLIMIT, 4), 3'd2, 32'h99, -1, value, error, aborted);
+      check_reset_error($sformatf("transfer %0d fabric cycles after an ERROR", gap), error, aborted, 0);
+    end
+    for (int k = 0; k < 3; k++) begin
+      fab_reset_pulse(4);
+      if (k > 0) wait_fab(k * 3);
+      else ahb_start_now = 1;
+      ahb_transfer(1'(k), word_address(REG_QLIMIT, 4), 3'd2, 32'h99, -1, value, error, aborted);
+      check_reset_error("transfer after a fabric reset", error, aborted, 1);
+    end
+    $display("wait states before a core-reset ERROR: at most %0d", reset_error_waits);
     wait_cycles(20);
 
     // a transfer in the first cycle after the core reset ends
@@ -1215,6 +1254,37 @@ module revati_qm_tb;
     core_reset_pulse(5);
     wait_ports_ready(400);
     wait_cycles(200);
+
+    // A read or a write issued from the start of a short core reset to six fabric cycles after
+    // the pin rises ends OKAY with its own data or ERROR with no effect, and the next transfer
+    // is served normally.
+    previous = CAP;
+    for (int k = 0; k < 24; k++) begin
+      bit write;
+      logic [31:0] written;
+      write = k % 2 == 1;
+      written = 32'h40 + k;
+      fork
+        core_reset_pulse(4 + k % 3);
+        begin
+          @(posedge core_clk);
+          #(core_period_ns * 0.5);
+          if (k / 2 > 0) wait_fab(k / 2);
+          ahb_transfer(write, word_address(REG_QLIMIT, 9), 3'd2, written, -1, value, error, aborted);
+        end
+      join
+      if (aborted) fail($sformatf("transfer %0d fabric cycles into the core reset did not complete", k / 2));
+      else if (!write && !error && value[7:0] != 8'(CAP) && value[7:0] != previous) begin
+        fail($sformatf("read %0d fabric cycles into the core reset returned %08h", k / 2, value));
+      end
+      wait_ports_ready(400);
+      reg_check(REG_ID, ID_VALUE, '1);
+      reg_value(word_address(REG_QLIMIT, 9), value);
+      if (write && error && value[7:0] != 8'(CAP)) fail($sformatf("write answered ERROR left QLIMIT9 at %08h", value));
+      if (value[7:0] != 8'(CAP) && value[7:0] != written[7:0]) fail($sformatf("QLIMIT9 %08h after a transfer into the core reset", value));
+      previous = value[7:0];
+    end
+    wait_cycles(100);
 
     // core reset with a write outstanding: the write is never performed afterwards
     fork
@@ -1247,6 +1317,39 @@ module revati_qm_tb;
     else if (value[7:0] != 8'h26 && value[7:0] != 8'h77) fail($sformatf("QLIMIT6 %08h after a cut write", value));
     reg_write(word_address(REG_QLIMIT, 6), 32'h26);
 
+    // A write cut off by a fabric reset, then a write to another register in the first cycle
+    // after the pin rises. The first register keeps its old value or takes the cut write's, and
+    // the second write, which arms one injection, is performed exactly once, so each round adds
+    // exactly one corrected lane to the expected counts.
+    for (int k = 1; k <= 6; k++) begin
+      int bank;
+      int polls;
+      bank = k % 4;
+      fork
+        ahb_transfer(1, word_address(REG_QLIMIT, 6), 3'd2, 32'h77, -1, value, error, aborted);
+        begin
+          wait_fab(k);
+          fab_reset_pulse(4 + k % 2);
+        end
+      join
+      ahb_start_now = 1;
+      ahb_transfer(1, REG_ECC_INJECT, 3'd2, 32'(16 | bank), -1, value, error, aborted);
+      if (error || aborted) fail($sformatf("write of ECC_INJECT after the fabric reset %0d failed", k));
+      else begin
+        inject_pending_mode = 1;
+        inject_pending_bank = bank;
+      end
+      polls = 0;
+      do begin
+        reg_value(REG_ECC_INJECT, value);
+        polls++;
+      end while (value[8] && polls < 20);
+      if (value[8]) fail("injection armed after the fabric reset was never taken");
+      reg_value(word_address(REG_QLIMIT, 6), value);
+      if (value[7:0] != 8'h26 && value[7:0] != 8'h77) fail($sformatf("QLIMIT6 %08h after a cut write and a write elsewhere", value));
+      reg_write(word_address(REG_QLIMIT, 6), 32'h26);
+    end
+
     // short fabric resets during slow reads, each followed by a read of another register
     for (int k = 0; k < 6; k++) begin
       fork
@@ -1271,6 +1374,7 @@ module revati_qm_tb;
 
     drain(4000);
     check_counts();
+    check_ecc_counters();
     enq_queue_set = '1;
   endtask
 
@@ -1334,7 +1438,7 @@ module revati_qm_tb;
     for (int i = 1; i < 10; i++) reg_write(word_address(REG_QLIMIT, i), CAP);
     for (int i = 0; i < 4; i++) reg_check(word_address(REG_LIMIT_HOLD, i), 0, '1);
 
-    // queue 3 one entry below its limit: two entries of one set both wait, the second counts
+    // queue 3 one entry below its limit: two entries of one set both wait, and both ports count
     reg_write(word_address(REG_QLIMIT, 3), 20);
     for (int i = 0; i < 19; i++) push_item(0, 3);
     stop_ingress(500);
@@ -1347,12 +1451,13 @@ module revati_qm_tb;
     held_from = cycle;
     wait_cycles(150);
     reg_check(word_address(REG_QCOUNT, 3), 19, 32'hff);
-    read_start = cycle;
-    reg_value(word_address(REG_LIMIT_HOLD, 1), value);
-    if (longint'(value) + 8 < read_start - held_from || longint'(value) > cycle - held_from + 4) begin
-      fail($sformatf("LIMIT_HOLD1 %0d, expected %0d to %0d", value, read_start - held_from - 8, cycle - held_from + 4));
+    for (int p = 0; p < 2; p++) begin
+      read_start = cycle;
+      reg_value(word_address(REG_LIMIT_HOLD, p), value);
+      if (longint'(value) + 8 < read_start - held_from || longint'(value) > cycle - held_from + 4) begin
+        fail($sformatf("LIMIT_HOLD%0d %0d, expected %0d to %0d", p, value, read_start - held_from - 8, cycle - held_from + 4));
+      end
     end
-    reg_check(word_address(REG_LIMIT_HOLD, 0), 0, '1);
     reg_check(word_address(REG_LIMIT_HOLD, 2), 0, '1);
     reg_check(word_address(REG_LIMIT_HOLD, 3), 0, '1);
 
@@ -1360,15 +1465,18 @@ module revati_qm_tb;
     reg_write(word_address(REG_LIMIT_HOLD, 1), 0);
     reg_value(word_address(REG_LIMIT_HOLD, 1), value);
     if (value > 80) fail($sformatf("LIMIT_HOLD1 %0d after its clear", value));
+    reg_value(word_address(REG_LIMIT_HOLD, 0), value);
+    if (value < 150) fail($sformatf("LIMIT_HOLD0 %0d cleared by a write to LIMIT_HOLD1", value));
 
-    // raising the limit lets the held set go ahead, and the counter stops
+    // raising the limit lets the held set go ahead, and the counters stop
     reg_write(word_address(REG_QLIMIT, 3), 30);
     wait_cycles(20);
     reg_check(word_address(REG_QCOUNT, 3), 21, 32'hff);
     reg_value(word_address(REG_LIMIT_HOLD, 1), value);
+    reg_value(word_address(REG_LIMIT_HOLD, 0), value2);
     wait_cycles(60);
-    reg_value(word_address(REG_LIMIT_HOLD, 1), value2);
-    if (value != value2) fail("LIMIT_HOLD1 counts with no entry held");
+    reg_check(word_address(REG_LIMIT_HOLD, 1), value, '1);
+    reg_check(word_address(REG_LIMIT_HOLD, 0), value2, '1);
 
     // one entry at the limit on port 0
     reg_write(word_address(REG_LIMIT_HOLD, 0), 0);
@@ -1399,21 +1507,49 @@ module revati_qm_tb;
     drain(1000);
     reg_write(word_address(REG_QLIMIT, 3), CAP);
 
-    // a queue at its limit holds the other ports as well
+    // A queue at its limit holds the other ports as well. Only the port whose own queue lacks
+    // room counts.
     reg_write(word_address(REG_QLIMIT, 12), 4);
     for (int i = 0; i < 4; i++) push_item(0, 12);
     stop_ingress(200);
     wait_cycles(10);
+    for (int p = 0; p < 4; p++) reg_write(word_address(REG_LIMIT_HOLD, p), 0);
     push_item(0, 12);
     push_item(1, 20);
     wait_cycles(100);
     reg_check(word_address(REG_QCOUNT, 12), 4, 32'hff);
     reg_check(word_address(REG_QCOUNT, 20), 0, 32'hff);
+    reg_value(word_address(REG_LIMIT_HOLD, 0), value);
+    if (value < 100) fail($sformatf("LIMIT_HOLD0 %0d with port 0 held at the limit", value));
+    reg_check(word_address(REG_LIMIT_HOLD, 1), 0, '1);
     reg_write(word_address(REG_QLIMIT, 12), CAP);
     stop_ingress(200);
     wait_cycles(20);
     check_counts();
     drain(1000);
+    for (int p = 0; p < 4; p++) reg_write(word_address(REG_LIMIT_HOLD, p), 0);
+
+    // A request taken in cycle r makes room for a set held at the limit, which then goes ahead
+    // in r + 3 and is returned to the request taken in r + 6, and to none before it.
+    reg_write(word_address(REG_QLIMIT, 24), 4);
+    for (int p = 0; p < 4; p++) push_item(p, 24);
+    stop_ingress(100);
+    push_item(2, 24);
+    stop_ingress(100);
+    wait_cycles(30);
+    reg_check(word_address(REG_QCOUNT, 24), 4, 32'hff);
+    probe_queue = 24;
+    probe_returns.delete();
+    for (int i = 0; i < 9; i++) deq_script.push_back(24);
+    deq_mode = DEQ_SCRIPT;
+    wait_requests_done(100);
+    deq_mode = DEQ_OFF;
+    if (probe_returns.size() != 2 || probe_returns[1] - probe_returns[0] != 6) begin
+      fail($sformatf("held entry of queue 24 returned %0d cycles after the request that made room",
+                     probe_returns.size() == 2 ? probe_returns[1] - probe_returns[0] : -1));
+    end
+    probe_queue = -1;
+    reg_write(word_address(REG_QLIMIT, 24), CAP);
     for (int p = 0; p < 4; p++) reg_write(word_address(REG_LIMIT_HOLD, p), 0);
 
     // single error in bank 2, read back while still in the write queue
@@ -1590,6 +1726,32 @@ module revati_qm_tb;
     wait_cycles(800);
     drain(3000);
     check_counts();
+
+    // A core reset with mbist_mode held high. The ports can be ready in the first cycles out of
+    // reset, and the block then enters MBIST mode again and runs from the start.
+    mbist_set_mode(1'b1);
+    wait_cycles(300);
+    enq_rate = 100;
+    deq_mode = DEQ_RANDOM;
+    deq_rate = 100;
+    core_reset_pulse(6);
+    wait_mbist_done(MBIST_LIMIT + 500);
+    wait_cycles(2);
+    if (mbist_cycles > longint'(MBIST_LIMIT) || mbist_cycles < longint'(MARCH_CYCLES)) fail($sformatf("MBIST after the core reset took %0d cycles", mbist_cycles));
+    enq_rate = 0;
+    deq_mode = DEQ_OFF;
+    reg_check(REG_STATUS, 32'h5, 32'hf);
+    check_mbist_results(-1, 0);
+    leave_mbist();
+    stop_ingress(200);
+    stop_egress();
+    check_counts();
+    enq_rate = 50;
+    deq_mode = DEQ_RANDOM;
+    deq_rate = 50;
+    wait_cycles(400);
+    drain(3000);
+    check_counts();
   endtask
 
   task automatic mbist_restart(input string path, input int address, input int bit_index, input bit value);
@@ -1613,10 +1775,46 @@ module revati_qm_tb;
     mbist_fail_expected = path != "";
     wait_cycles(200);
     reg_check(REG_STATUS, 32'h3, 32'hf);
+    // the results of the last run were cleared when this one started
+    check_mbist_results(-1, 0);
     // a start while the run is in progress is ignored
     reg_write(REG_MBIST_CTRL, 1);
     wait_mbist_done(MBIST_LIMIT);
     wait_cycles(2);
+  endtask
+
+  // A restarted run with a stuck-at-1 bit that is present only from open_after to close_after
+  // cycles after the start. A bit stuck at 1 is seen only by the elements that read 0. The window
+  // opens after the first of them and closes while the descending r0 w1 element is still running,
+  // before the final up r0 element reaches the address, so only the descending element can find
+  // it, and an engine that skips addresses there reaches it too late.
+  task automatic mbist_restart_window(input string path, input int address, input int bit_index,
+                                      input int open_after, input int close_after);
+    int waited;
+    qm_sram_fault_pkg::stuck_path = "";
+    mbist_restarting = 1;
+    reg_write(REG_MBIST_CTRL, 1);
+    waited = 0;
+    while (mbist_done) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 100) begin
+        fail("MBIST_CTRL did not restart the run");
+        break;
+      end
+    end
+    mbist_restarting = 0;
+    mbist_fail_expected = 1;
+    wait_cycles(open_after);
+    qm_sram_fault_pkg::stuck_path = path;
+    qm_sram_fault_pkg::stuck_addr = address;
+    qm_sram_fault_pkg::stuck_bit = bit_index;
+    qm_sram_fault_pkg::stuck_value = 1'b1;
+    wait_cycles(close_after - open_after);
+    qm_sram_fault_pkg::stuck_path = "";
+    wait_mbist_done(MBIST_LIMIT);
+    wait_cycles(2);
+    if (!mbist_fail) fail($sformatf("stuck bit at %02h present only in the descending elements not found", address));
   endtask
 
   // instance paths of the macros, as the SRAM models see them with %m
@@ -1658,6 +1856,14 @@ module revati_qm_tb;
     mbist_restart(macro_path(3, 0), 0, 0, 1'b1);
     check_mbist_results(3 * 8 + 0, 0);
 
+    // Faults seen only by the descending r0 w1 element. A 256-word engine runs that element
+    // from about 1,280 to 1,790 cycles after its start and reads word f0 at about 1,310, a
+    // 128-word engine from 640 to 895, reading word 70 at about 670.
+    mbist_restart_window(macro_path(0, 6), 'hf0, 5, 800, 1400);
+    check_mbist_results(6, 'hf0);
+    mbist_restart_window(page_table_path(0), 'h70, 40, 400, 720);
+    check_mbist_results(32, 'h70);
+
     // with the fault gone the next run passes
     mbist_restart("", 0, 0, 1'b0);
     if (mbist_fail) fail("mbist_fail after a run with every macro good");
@@ -1665,13 +1871,15 @@ module revati_qm_tb;
     check_mbist_results(-1, 0);
     mbist_restart(macro_path(0, 7), 'hff, 31, 1'b1);
     check_mbist_results(7, 'hff);
+    mbist_restart(macro_path(3, 3), 'h81, 12, 1'b0);
+    check_mbist_results(3 * 8 + 3, 'h81);
 
     // results and STATUS stay readable after exit
     leave_mbist();
     qm_sram_fault_pkg::stuck_path = "";
     mbist_fail_expected = 0;
     reg_check(REG_STATUS, 32'hc, 32'hf);
-    check_mbist_results(7, 'hff);
+    check_mbist_results(3 * 8 + 3, 'h81);
 
     // a core reset clears the results
     core_reset_pulse(6);
@@ -1812,6 +2020,8 @@ module revati_qm_tb;
     ahb_relaxed = 1;
     ahb_last_waits = 0;
     ahb_start_now = 0;
+    reset_error_waits = 0;
+    probe_queue = -1;
     core_reset_active = 0;
     core_reset_edge = 0;
     core_release_edge = 0;

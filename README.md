@@ -7,40 +7,51 @@ the egress scheduler, with SEC-DED on every entry, memory BIST and full scan. It
 for 1.0 GHz as four copies of one hardened bank partition (`qm_bank`, eight 256x32 SRAMs each)
 and a top level (`revati_qm`, two 128x64 page-table SRAMs), 34 macros in all.
 
-![Routed bank partition](runs/bank-route.png)
+![Placed top level](runs/top-place.png)
 
-The routed bank partition (run bank-2). The four entry columns are the vertical SRAM stripes,
-with each column's write queue and read logic in the stripe of logic beside it.
+The placed top level (run top-7): the four banks in a 2x2 array around the spine, which holds
+every top-level cell and the two page-table macros, with the plain horizontal channel between
+the north and south pairs. The routed bank alone is in `runs/bank-route.png`.
 
 ## Status
 
-This is the state at commit 5095403 and the runs named below. Nothing is signed off yet.
+Figures come from the runs named in the table, on the RTL of commit eaa65c0 unless noted, and
+are recorded in `runs/`. Nothing is signed off yet: the top level is placed but has no clock
+tree, routing or GDS, so neither level has had one whole sign-off run.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained enqueue rate, uniform traffic | 3,600 entries / 1000 cycles | 4,000 | bench `+test=workload`, 836e957 |
-| Sustained dequeue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,936 | bench `+test=workload`, 836e957 |
-| Dequeue latency, request to response | 11 cycles | 8 | every bench run, 836e957 |
-| MBIST run, mode pin to done | 8,000 cycles | 2,619 | bench `+test=mbist`, 836e957 |
-| Bank setup slack at SS, routed and extracted | 0 | +16.3 ps | bank-2 sign-off, 5095403 |
-| Bank hold slack at FF, routed and extracted | 0 | +11.4 ps | bank-2 sign-off, 5095403 |
+| Sustained enqueue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,996 | bench `+test=workload`, eaa65c0 |
+| Sustained dequeue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,939 | bench `+test=workload`, eaa65c0 |
+| Dequeue latency, request to response | 11 cycles | 8 | every bench run, eaa65c0 |
+| MBIST run, mode pin to done | 8,000 cycles | 2,619 | bench `+test=mbist`, eaa65c0 |
+| Bank setup slack at SS, routed and extracted, all four modes | 0 | +13.6 ps | bank-3 sign-off, d3526e0 |
+| Bank hold slack at FF, routed and extracted, all four modes | 0 | +13.9 ps | bank-3 sign-off, d3526e0 |
+| Bank port registers from the mean clock arrival | 30 ps | 22.5 ps | bank-3 sign-off, d3526e0 |
+| Bank clock-pin slew at TT | 60 ps | 44.9 ps | bank-3 sign-off, d3526e0 |
+| Bank static IR drop | 1.0% | passed | bank-3 sign-off, d3526e0 |
+| Bank DRC and LVS | no error beyond a stock block's | passed | bank-3 sign-off, d3526e0 |
+| Top placed setup WNS at SS (estimated wires) | -50 ps | +1.3 ps | top-7, eaa65c0 |
+| Top routed timing, IR drop, DRC, LVS | | not built yet | |
+| SLVT share of cells | 35% | 0.05% bank, 2.2% top | bank-3, top-7 |
+| Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.232, 11.9 um | top-7 |
 | Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,921 | first synthesis, 836e957 |
-| Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 33,269 | first synthesis, 836e957 |
-| Bank static IR drop | 1.0% | passed | bank-2 sign-off, 5095403 |
-| Top placed WNS at SS | -50 ps (trial netlist goal) | not run yet | |
-| SLVT share of cells | 35% | 0% in the bank | bank-2, 5095403 |
-| Idle to full-load power | 15% | not measured yet | |
-| Top static IR drop | 2.0% | not run yet | |
+| Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 34,778 | top-7, eaa65c0 |
+| Idle to full-load standard-cell power | 15% | not measured yet | |
+| Mutants caught, all modules | 85% | 73% (22 of 30) | CI dry run, eaa65c0 |
 
-What is closed: the specification, the review table, both protocol models, the full RTL of both
-levels, the testbench (ten runs, under 4 s together), the constraints of both levels in all four
-modes, and the bank from RTL to GDS and per-corner views with setup and hold met.
+What is closed: the specification and review table, both protocol models and the reference
+model, the full RTL of both levels, the testbench (ten runs, all passing, under 4 s together),
+the constraints of both levels in all four modes, the bank from RTL to GDS and views with every
+timing, layout, logic and deck check of the sign-off command passing (run bank-3), and the top
+level placed at 1.0 GHz.
 
-What is open is listed in `signoff/pending` with its figure. In short: two bench runs fail where
-the specification and the RTL still disagree, the bank's scan stitching broke equivalence in
-run bank-2 (fix in progress), the bank's clock-pin slew is 70.6 ps against 60 ps at the typical
-corner, the top level has not been placed, and the top is about twice its planned size (see
-`runs/first-synthesis.rst`).
+What is open is listed in `signoff/pending` with its figure: the top's clock tree, routing, GDS
+and views; the whole sign-off runs of both levels; the mutant score; the project's own scan
+shift simulation, flat timing and idle-power scripts; and the size of the top level, which is
+about twice its plan (see `runs/first-synthesis.rst`). The locked limits give planned cell
+counts of 48,000 for the bank and 34,000 for the top, twice the specification's figures; they
+are kept as locked and the item is listed.
 
 ## Layout of the repository
 
