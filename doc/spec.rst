@@ -666,10 +666,10 @@ below).
      - about 103.0 × 93.6 um
    * - Die with a 1.08 um core margin
      - about 105 × 96 um
-   * - First synthesis: 18,555 cells (2,702 flops) before scan insertion
-     - 2,338 um²
-   * - Die drawn by the floorplan from it, with scan flops
-     - 106.5 × 96.1 um
+   * - Synthesis of the full RTL: 24,921 cells (3,937 flops), scan flops included
+     - 3,506 um²
+   * - Die drawn by the floorplan from it (run bank-3)
+     - 118.2 × 106.9 um (1.105:1)
 
 The flow recomputes the outline from the synthesized area, with the edges on the site, row and
 track grids and a width of 0.024 um plus a whole number of track pitches, so that mirrored
@@ -697,17 +697,17 @@ wider than tall and set the spine width from the aspect:
 
    *S* = 1.2 × (2\ *H*\ :sub:`bank` + *C* + 2\ *m*) − 2\ *W*\ :sub:`bank` − 2\ *m*
 
-With the first bank outline, *W*\ :sub:`bank` = 106.5 um and *H*\ :sub:`bank` = 96.1 um, a
+With the routed bank outline, *W*\ :sub:`bank` = 118.2 um and *H*\ :sub:`bank` = 106.9 um, a
 channel *C* of 11.9 um (12 um snapped down to the row grid) and a die margin *m* = 2.16 um, the
-die is 209.5 um high, *S* comes to 33.0 um and the die to 250.6 × 209.5 um, which is 1.196:1.
+die is 231.1 um high and the aspect alone would give a spine of about 37 um.
 
-The spine must also hold the top's own logic. The top has about 17,000 cells, of which about
-4,500 are flops, or about 2,200 um², plus two page-table macros of 16.72 × 21.6 um (722 um²). At
-55% that needs (2,200 + 722) / 0.55 ≈ 5,300 um², a spine of about 25 um over the die height. The
-aspect therefore sets the spine, with room to spare for the buffers of the long bank buses. If
-the synthesized top area grew past about 0.55 × 33.0 × 209.5 − 722 ≈ 3,100 um², the area would
-set the spine instead, and the banks would have to be drawn wider to keep 1.2:1. The floorplan
-computes both widths from the synthesized areas and takes the larger.
+The spine must also hold the top's own logic. The plan gave the top about 17,000 cells, but it
+synthesizes to 34,778 cells (4,602 flops, 4,469 um²), plus two page-table macros of 16.72 × 21.6
+um (722 um²). At 55% that needs (4,469 + 722) / 0.55 ≈ 9,400 um², a spine of about 41 um over the
+die height, so the top's area and not the aspect sets the spine. The floorplan computes both
+widths from the synthesized areas and takes the larger. In run top-7 the spine is 43.9 um and the
+die 284.7 × 231.1 um, which is 1.232:1, inside the 1.2:1 ± 0.05 target. The channel arms carry no
+rows, so every top-level cell sits in the spine and the channel stays plain wiring.
 
 The two page-table macros sit against the west side of the spine, one level with the centre of
 each bank row, mirrored so that their pins face into the spine. The enqueue pins sit on the west edge at the mouth of the horizontal channel, and the dequeue and
