@@ -38,7 +38,7 @@ step top_function verdict "$out/top_function.log" signoff/revati_qm.toml --only 
 step bank_flow make --no-print-directory -f flow/flow.mk LEVEL=qm_bank NUM_CORES=8 gpl
 step bank_floorplan_check make --no-print-directory -f flow/flow.mk LEVEL=qm_bank NUM_CORES=8 check-gpl
 step bank_early verdict "$out/bank_early.log" signoff/qm_bank.toml --early build/qm_bank/gpl.odb --out build/signoff-ci/bank_early
-step top_synth make --no-print-directory -f flow/flow.mk LEVEL=revati_qm NUM_CORES=8 TOP_LINK_LEFS=build/qm_bank/qm_bank_floorplan.lef synth
+step top_synth env TOP_LINK_STAGE=floorplan make --no-print-directory -f flow/flow.mk LEVEL=revati_qm NUM_CORES=8 synth
 step top_early verdict "$out/top_early.log" signoff/revati_qm.toml --early build/revati_qm/synth.v --out build/signoff-ci/top_early
 
 echo
