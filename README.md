@@ -78,10 +78,11 @@ missing) and gcc.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off lock, design, bench and mutants on the RTL, the bank through global placement with its gates and floorplan check, and the early constraint checks of both levels. Ends with `N passed, N failed`. |
+| `make ci` | The test command, run by `.ci/run`: sign-off lock, design, bench and mutants on the RTL, the bank through global placement with its gates and floorplan check, the top's synthesis, and the early constraint checks of both levels. It takes about 20 minutes on 8 threads and ends with `N passed, N failed`. |
 | `make bench` | The bench on the RTL through the sign-off command |
 | `make lint` | Verilator lint of the whole design |
 | `make model` | The Murphi models (expected passes and expected failures) and the reference model's self-test, outside CI |
-| `make bank`, `make top` | The physical flow of one level; `make -f flow/flow.mk LEVEL=qm_bank final gds abstract` goes to GDS and views |
+| `make bank`, `make top` | The physical flow through placement; `make -f flow/flow.mk LEVEL=qm_bank final gds abstract` takes the bank to GDS and views |
+| `make check-own` | The project's own four-state reset simulation and Vt-share check |
 
 `build/` holds every result and is never committed.
