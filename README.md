@@ -83,6 +83,6 @@ missing) and gcc.
 | `make lint` | Verilator lint of the whole design |
 | `make model` | The Murphi models (expected passes and expected failures) and the reference model's self-test, outside CI |
 | `make bank`, `make top` | The physical flow through placement; `make -f flow/flow.mk LEVEL=qm_bank final gds abstract` takes the bank to GDS and views |
-| `make check-own` | The project's own four-state reset simulation and Vt-share check |
+| `make check-own`, `make check-scan` | The project's own four-state reset simulation and Vt-share check, and the scan shift simulation of the bank's final netlist |
 
 `build/` holds every result and is never committed.
