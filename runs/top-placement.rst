@@ -85,3 +85,13 @@ GDS and views of the top are the next work.
 These runs used one addition to the top's func constraints, zero input delays on the two reset
 pins, because OpenSTA's check_setup counts the synchronizers' first stages as unconstrained
 without a launch clock. The committed constraints now carry it.
+
+A first designed clock tree of the top (run top-cts-1, on top-7's placement) takes the four bank
+root gates off the register tree, moves each beside its bank's clock pin at the spine centre and
+drives them from a trunk of their own, with delay buffers on the early side until the bank
+registers (gate arrival plus the bank's own insertion delay of 299 ps at SS) meet the top
+registers' mean arrival. The tree balanced to -5.4 ps at SS after 8 delay buffers (from
++216.6 ps), and the crossbar registers' latency fell from 775 ps to 598 ps. Timing repair after
+the tree then started on 3,727 failing endpoints at SS and had not finished after 28 minutes, so
+the run was stopped with no timing figures. The cause of those failures, the balance at FF and
+the routing of the top are the next work.
