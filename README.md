@@ -38,7 +38,7 @@ tree, routing or GDS, so neither level has had one whole sign-off run.
 | Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,921 | first synthesis, 836e957 |
 | Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 34,778 | top-7, eaa65c0 |
 | Idle to full-load standard-cell power | 15% | not measured yet | |
-| Mutants caught, all modules | 85% | 73% (22 of 30) | CI dry run, eaa65c0 |
+| Mutants caught, all modules | 85% | 73% (22 of 30) | CI dry run of commit f622b99 (RTL of eaa65c0) |
 
 What is closed: the specification and review table, both protocol models and the reference
 model, the full RTL of both levels, the testbench (ten runs, all passing, under 4 s together),
