@@ -23,8 +23,8 @@ way.
        pulses stayed unknown, the credits followed, and pages left allocated before the reset
        were lost. Leaving MBIST mode had the same fault.
      - Every gate enable, at the root and inside the bank, is also on during the synchronized
-       reset and the MBIST-exit re-initialisation, and stays on past the bank's own reset
-       register.
+       reset and the MBIST-exit re-initialisation (a root gate from their second cycle, since both
+       last at least three), and stays on past the bank's own reset register.
      - Four-state reset simulation, and bench run capacity (pages left in one bank, bank idle,
        reset, every queue filled to the cap)
    * - R2

@@ -546,9 +546,13 @@ Clock gating is explicit through ``qm_icg``, which instantiates the ASAP7 ICG ce
 enable tied to ``scan_en``. The top gates each bank's clock at the root (``qm_bank_gate``). The
 enable is the OR of the enqueue side's activity for that bank (a crossbar write in flight, any
 column credit below ``WQ_DEPTH``, an allocation outstanding), the dequeue side's (a read or free
-in flight), MBIST activity, and the synchronized reset or re-initialisation. It is held for two
-cycles after the last of them, so every pulse output of the bank has returned to zero and the
-bank's own reset register, which releases one cycle late, gets its edges. Inside the bank each
+in flight) and MBIST activity, and it is held for two cycles after the last of them, so every
+pulse output of the bank has returned to zero. The synchronized reset and the re-initialisation set
+that hold, so the gate is open from their second cycle until two cycles after they end, and the
+bank's own reset register, which releases one cycle late, gets its edges. Both last at least three
+cycles. The reset is not a direct term of the enable, because it arrives through the whole reset
+tree, while the gate's clock comes a bank insertion delay ahead of the registers and leaves the
+enable only about 450 ps. Inside the bank each
 write-queue entry group, the MBIST engine and the read pipeline have their own gates, and each of
 those enables is also forced on while the bank's reset register is active. A synchronous reset
 needs clock edges, so without these terms a reset of an idle bank would leave its bitmap and

@@ -29,34 +29,11 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-# The bank root gates come off as well, and each is moved beside its bank's
-# clock pin. They get a trunk of their own after the tree, so that the bank's
-# registers, behind its own insertion delay, see the top registers' arrival.
+# A top level's own trunk to the bank root gates, in a script of its own
 set bank_gates {}
-if {[info exists ::env(CTS_BANK_GATES)]} {
-  set die [$block getDieArea]
-  set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
-  set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
-  foreach inst [$block getInsts] {
-    if {![string match $::env(CTS_BANK_GATES) [$inst getName]]} {
-      continue
-    }
-    set pin [$inst findITerm CLK]
-    set clock_root [$pin getNet]
-    $pin disconnect
-    lappend bank_gates $inst
-    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[[[$term getInst] getMaster] isBlock]} {
-        set box [$term getBBox]
-      }
-    }
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set x [expr {[$box xMin] < $middle_x ? [$box xMax] + 2000 : [$box xMin] - 2000 - $width}]
-    set y [expr {[$box yMin] < $middle_y ? [$box yMax] + 1000 : [$box yMin] - 1000 - $height}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
+if {[info exists ::env(CTS_TRUNK_SCRIPT)]} {
+  source $::env(CTS_TRUNK_SCRIPT)
+  trunk_detach_gates
 }
 
 # The tree builder finds no layout master for its dummy-load inverter here
@@ -189,114 +166,8 @@ foreach {pin root} $sram_pins {
   incr index
 }
 
-# Bank trunk: a buffer at the clock pin and one amid the four gates. Delay
-# buffers then go on whichever side is early at the slow corner, behind the
-# centre buffer or ahead of the register tree, until the bank registers'
-# arrival (pin plus the bank's own latency) meets the top registers' mean.
 if {[llength $bank_gates]} {
-  proc add_buffer {master name input loads x y} {
-    set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block $master clkbuf_$name]
-    set net [odb::dbNet_create $block clknet_$name]
-    $net setSigType CLOCK
-    foreach term $loads {
-      $term disconnect
-      $term connect $net
-    }
-    foreach term [$buffer getITerms] {
-      if {[$term isInputSignal]} {
-        $term connect $input
-      } elseif {[$term isOutputSignal]} {
-        $term connect $net
-      }
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $net
-  }
-  proc loads_of {net} {
-    set loads {}
-    foreach term [$net getITerms] {
-      if {[$term isInputSignal]} {
-        lappend loads $term
-      }
-    }
-    return $loads
-  }
-
-  # bank pins and the bank registers' offset against the top mean, per corner
-  proc bank_offsets {bank_pins latencies} {
-    lassign [::clock_arrival::measure core_clk] name pins means
-    set offsets {}
-    dict for {corner mean} $means {
-      set sum 0.0
-      foreach pin $bank_pins {
-        set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
-        set sum [expr {$sum + [dict get $arrival core_clk $corner]}]
-      }
-      set bank [expr {[sta::time_sta_ui [expr {$sum / [llength $bank_pins]}]] + [dict get $latencies $corner]}]
-      dict set offsets $corner [list [sta::time_sta_ui $mean] $bank [expr {[sta::time_sta_ui $mean] - $bank}]]
-    }
-    return $offsets
-  }
-
-  set bank_pins {}
-  set gate_x 0
-  set gate_y 0
-  foreach gate $bank_gates {
-    foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[[[$term getInst] getMaster] isBlock]} {
-        lappend bank_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
-      }
-    }
-    lassign [$gate getLocation] x y
-    set gate_x [expr {$gate_x + $x / [llength $bank_gates]}]
-    set gate_y [expr {$gate_y + $y / [llength $bank_gates]}]
-  }
-  set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-  set port_x [$port_box xMin]
-  set port_y [expr {min(max([$port_box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 2000)}]
-  set trunk_master [$db findMaster $::env(CTS_TRUNK_BUF)]
-  set delay_master [$db findMaster $::env(CTS_DELAY_BUF)]
-  set register_loads [loads_of $clock_root]
-  set trunk [add_buffer $trunk_master bank_trunk_0 $clock_root {} $port_x $port_y]
-  set trunk [add_buffer $trunk_master bank_trunk_1 $trunk {} $gate_x $gate_y]
-  foreach gate $bank_gates {
-    [$gate findITerm CLK] connect $trunk
-  }
-  set register_root $clock_root
-  if {[llength $register_loads]} {
-    set register_root [add_buffer $trunk_master register_root $clock_root $register_loads $port_x $port_y]
-  }
-
-  estimate_parasitics -placement
-  set latencies $::env(CTS_BANK_LATENCY)
-  set offset [lindex [dict get [bank_offsets $bank_pins $latencies] slow] 2]
-  puts [format "bank registers against the top mean at the slow corner: %+.1f ps" [expr {-$offset}]]
-  set delays 0
-  set step 0.0
-  while {$delays < $::env(CTS_MAX_DELAYS)} {
-    if {$step > 0 && abs($offset) < $step / 2} {
-      break
-    }
-    set count [expr {$step > 0 ? max(1, int(abs($offset) / $step)) : 1}]
-    for {set i 0} {$i < $count} {incr i} {
-      if {$offset > 0} {
-        set trunk [add_buffer $delay_master bank_delay_$delays $trunk [loads_of $trunk] $gate_x $gate_y]
-      } else {
-        set register_root [add_buffer $delay_master register_delay_$delays $register_root [loads_of $register_root] $port_x $port_y]
-      }
-      incr delays
-    }
-    estimate_parasitics -placement
-    set previous $offset
-    set offset [lindex [dict get [bank_offsets $bank_pins $latencies] slow] 2]
-    set step [expr {abs($offset - $previous) / $count}]
-    puts [format "delay buffer %d: bank registers against the top mean %+.1f ps" $delays [expr {-$offset}]]
-    if {$previous * $offset < 0} {
-      break
-    }
-  }
+  trunk_balance
 }
 
 # legalise the tree buffers
@@ -333,19 +204,7 @@ foreach clock [get_clocks *] {
 }
 
 if {[llength $bank_gates]} {
-  set fh [open $out/reports/cts_bank_clock.txt w]
-  dict for {corner values} [bank_offsets $bank_pins $latencies] {
-    lassign $values top bank offset
-    puts $fh [format "%-5s top register mean %.1f ps, bank registers %.1f ps (pins plus %.1f), offset %+.1f ps" \
-                $corner $top $bank [dict get $latencies $corner] [expr {$bank - $top}]]
-  }
-  foreach pin $bank_pins {
-    set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise 1]
-    dict for {corner time} [dict get $arrival core_clk] {
-      puts $fh [format "%-5s %s %.1f ps" $corner $pin [sta::time_sta_ui $time]]
-    }
-  }
-  close $fh
+  trunk_report
 }
 
 write_db $out/cts.odb

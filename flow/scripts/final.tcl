@@ -42,4 +42,8 @@ read_spef -corner fast $out/final.spef
 
 source flow/scripts/report.tcl
 write_stage_report final
+file delete $out/reports/final_port_registers.txt
+foreach clock [get_clocks *] {
+  write_port_register_report final [get_name $clock]
+}
 report_clock_skew -digits 1 > $out/reports/final_skew.txt
