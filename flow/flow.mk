@@ -89,9 +89,9 @@ endif
 
 # the top's bank views come from the partition's own routed run
 ifneq ($(TOP_BLOCK_LEFS),)
-$(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS): bank-abstract
+$(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS) $(TOP_BLOCK_GDS): bank-abstract
 bank-abstract:
-	$(SUBMAKE) abstract
+	$(SUBMAKE) abstract gds
 .PHONY: bank-abstract
 endif
 
@@ -154,10 +154,10 @@ $(OUT)/final.odb: $(OUT)/final.stamp
 	@cat $(OUT)/reports/final_summary.txt
 
 # layout streamed with the platform's layer map
-$(OUT)/final.gds: $(OUT)/final.odb $(SCRIPTS)/stream.py
+$(OUT)/final.gds: $(OUT)/final.odb $(SCRIPTS)/stream.py $(TOP_BLOCK_GDS)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r $(SCRIPTS)/stream.py \
 	  -rd def_file=$(OUT)/final.def -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
-	  -rd lefs_extra="$(MACRO_LEFS)" >$(OUT)/logs/stream.log 2>&1 || { tail -5 $(OUT)/logs/stream.log; exit 1; }
+	  -rd lefs_extra="$(MACRO_LEFS)" -rd gds_extra="$(TOP_BLOCK_GDS)" >$(OUT)/logs/stream.log 2>&1 || { tail -5 $(OUT)/logs/stream.log; exit 1; }
 	@tail -2 $(OUT)/logs/stream.log
 
 # views for the top, one corner to a session

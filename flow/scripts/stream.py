@@ -29,6 +29,10 @@ for cell in layout.each_cell():
 for tag in ("L", "R", "SL"):
     layout.read(f"{platform}/gds/asap7sc7p5t_28_{tag}_220121a.gds")
 
+# hardened partitions bring their own streamed layout
+for name in globals().get("gds_extra", "").split():
+    layout.read(name)
+
 result = pya.Layout()
 result.dbu = layout.dbu
 top = result.create_cell(design)

@@ -24,7 +24,7 @@ module fakeram7_128x64 (
         memory[addr_in] <= wd_in;
       end
       word = memory[addr_in];
-      if (path == qm_sram_fault_pkg::stuck_path && int'(addr_in) == qm_sram_fault_pkg::stuck_addr) begin
+      if (qm_sram_fault_pkg::stuck_here(path) && int'(addr_in) == qm_sram_fault_pkg::stuck_addr) begin
         for (int b = 0; b < 64; b++) begin
           if (b == qm_sram_fault_pkg::stuck_bit) begin
             word[b] = qm_sram_fault_pkg::stuck_value;

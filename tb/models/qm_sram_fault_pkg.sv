@@ -8,4 +8,30 @@ package qm_sram_fault_pkg;
   int    stuck_bit = 0;
   bit    stuck_value = 1'b0;
 
+  // The path given is the RTL one. A flattened netlist escapes the names below a partition and
+  // can put a u_ in front of them, so the macro's own path is compared without escapes, and
+  // with that prefix allowed at one level.
+  function automatic bit stuck_here(string own_path);
+    string bare;
+    if (stuck_path == "") begin
+      return 1'b0;
+    end
+    bare = "";
+    for (int i = 0; i < own_path.len(); i++) begin
+      if (own_path[i] != "\\" && own_path[i] != " ") begin
+        bare = {bare, own_path.substr(i, i)};
+      end
+    end
+    if (bare == stuck_path) begin
+      return 1'b1;
+    end
+    for (int i = 0; i < stuck_path.len() - 1; i++) begin
+      if (stuck_path[i] == "." &&
+          bare == {stuck_path.substr(0, i), "u_", stuck_path.substr(i + 1, stuck_path.len() - 1)}) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
 endpackage
