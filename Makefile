@@ -43,5 +43,10 @@ early:
 ci:
 	bash tests/ci.sh
 
+# Both levels from RTL to GDS, the sign-off command at both levels and the own checks. It runs
+# outside CI and takes about three hours on 8 threads.
+signoff:
+	NUM_CORES=$(NUM_CORES) bash tests/signoff.sh
+
 clean:
 	rm -rf build/qm_bank build/revati_qm $(SIGNOFF_OUT)

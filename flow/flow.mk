@@ -20,9 +20,9 @@ ODBPY    := openroad -no_init -no_splash -threads $(NUM_CORES) -python -exit
 $(shell mkdir -p $(OUT)/logs $(OUT)/reports)
 
 export LEVEL FLOW_BUILD NUM_CORES PLATFORM_DIR OUT
-export $(filter SYNTH_% FLOOR_% PDN_% PLACE_% SCAN_% CTS_% ROUTE_% TOP_%,$(.VARIABLES))
+export $(filter SYNTH_% FLOOR_% PDN_% PLACE_% SCAN_% CTS_% ROUTE_% ECO_% TOP_%,$(.VARIABLES))
 
-.PHONY: synth floorplan pdn gpl scan place cts grt route final gds abstract floorplan-lef \
+.PHONY: synth floorplan pdn gpl scan place cts grt route eco final gds abstract floorplan-lef \
         image check check-gpl clean-level FORCE
 .DELETE_ON_ERROR:
 
@@ -35,6 +35,7 @@ place:     $(OUT)/place.odb
 cts:       $(OUT)/cts.odb
 grt:       $(OUT)/grt.odb
 route:     $(OUT)/route.odb
+eco:       $(OUT)/eco.odb
 final:     $(OUT)/final.odb
 gds:       $(OUT)/final.gds
 abstract:  $(VIEWS)
@@ -72,10 +73,11 @@ $(eval $(call stamp_rule,place,PLACE_% FLOOR_MAX_LAYER,$(OUT)/scan.odb $(TIMING_
 $(eval $(call stamp_rule,cts,CTS_% PLACE_% FLOOR_MAX_LAYER,$(OUT)/place.odb $(TIMING_SDC) $(SCRIPTS)/cts.tcl $(CTS_TRUNK_SCRIPT) $(CTS_BANK_REPORT) $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
 $(eval $(call stamp_rule,grt,ROUTE_% CTS_% PLACE_% FLOOR_MAX_LAYER,$(OUT)/cts.odb $(TIMING_SDC) $(SCRIPTS)/grt.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
 $(eval $(call stamp_rule,route,ROUTE_% FLOOR_MAX_LAYER,$(OUT)/grt.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/platform.tcl))
-$(eval $(call stamp_rule,final,ROUTE_% PLACE_% CTS_%,$(OUT)/route.odb $(TIMING_SDC) $(SCRIPTS)/final.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
+$(eval $(call stamp_rule,eco,ECO_% ROUTE_% PLACE_% CTS_% FLOOR_MAX_LAYER,$(OUT)/route.odb $(TIMING_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
+$(eval $(call stamp_rule,final,ROUTE_% PLACE_% CTS_%,$(OUT)/eco.odb $(TIMING_SDC) $(SCRIPTS)/final.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
 
 # a partition's make runs without this level's settings in its environment
-SUBMAKE = env $(foreach v,$(filter SYNTH_% FLOOR_% PDN_% PLACE_% SCAN_% CTS_% ROUTE_% TOP_%,$(.VARIABLES)),-u $(v)) \
+SUBMAKE = env $(foreach v,$(filter SYNTH_% FLOOR_% PDN_% PLACE_% SCAN_% CTS_% ROUTE_% ECO_% TOP_%,$(.VARIABLES)),-u $(v)) \
           $(MAKE) -f flow/flow.mk MAKEOVERRIDES= LEVEL=$(TOP_BANK_MASTER) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
 # The top links its netlist against the bank's floorplan abstract, which
@@ -147,6 +149,12 @@ $(OUT)/grt.odb: $(OUT)/grt.stamp
 $(OUT)/route.odb: $(OUT)/route.stamp
 	$(OPENROAD) -log $(OUT)/logs/route.log $(SCRIPTS)/route.tcl >/dev/null
 	@cat $(OUT)/reports/route_summary.txt
+
+# repair on the extracted routes, and routing of the changes
+$(OUT)/eco.odb: $(OUT)/eco.stamp
+	$(OPENROAD) -log $(OUT)/logs/extract.log $(SCRIPTS)/extract.tcl >/dev/null
+	$(OPENROAD) -log $(OUT)/logs/eco.log $(SCRIPTS)/eco.tcl >/dev/null
+	@cat $(OUT)/reports/eco_summary.txt
 
 # filler, extraction, netlist and final timing
 $(OUT)/final.odb: $(OUT)/final.stamp
