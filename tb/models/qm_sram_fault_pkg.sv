@@ -25,10 +25,16 @@ package qm_sram_fault_pkg;
     if (bare == stuck_path) begin
       return 1'b1;
     end
+    // Icarus takes no substr() inside a concatenation, hence the two temporaries.
     for (int i = 0; i < stuck_path.len() - 1; i++) begin
-      if (stuck_path[i] == "." &&
-          bare == {stuck_path.substr(0, i), "u_", stuck_path.substr(i + 1, stuck_path.len() - 1)}) begin
-        return 1'b1;
+      string head;
+      string tail;
+      if (stuck_path[i] == ".") begin
+        head = stuck_path.substr(0, i);
+        tail = stuck_path.substr(i + 1, stuck_path.len() - 1);
+        if (bare == {head, "u_", tail}) begin
+          return 1'b1;
+        end
       end
     end
     return 1'b0;
