@@ -144,12 +144,15 @@ def model(cell):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: liberty_models.py NETLIST OUTPUT")
-    netlist, output = sys.argv[1:]
-    used = {name for name in cells_in_netlist(netlist) if "_ASAP7_75t_" in name}
-    if not used:
-        raise SystemExit(f"no ASAP7 cells in {netlist}")
+    if len(sys.argv) < 3:
+        raise SystemExit("usage: liberty_models.py NETLIST... OUTPUT")
+    netlists, output = sys.argv[1:-1], sys.argv[-1]
+    used = set()
+    for netlist in netlists:
+        found = {name for name in cells_in_netlist(netlist) if "_ASAP7_75t_" in name}
+        if not found:
+            raise SystemExit(f"no ASAP7 cells in {netlist}")
+        used |= found
 
     cells = {}
     libraries = sorted(glob.glob(os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lib", "NLDM",

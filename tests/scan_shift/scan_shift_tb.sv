@@ -14,6 +14,21 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
+`ifdef SCAN_TOP
+  // Both clocks shift at the same period, so one waveform drives them. The
+  // functional inputs float, because every scan flop takes SI while scan_en is high.
+  `DUT dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .fab_clk    (core_clk),
+    .fab_rst_n  (core_rst_n),
+    .mbist_mode (1'b0),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+`else
   `DUT dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
@@ -22,6 +37,7 @@ module scan_shift_tb;
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
+`endif
 
   real period;
   int seed;
