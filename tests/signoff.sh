@@ -48,6 +48,8 @@ step reset_x bash tests/reset_x/run.sh "$out/reset_x"
 step vt_bank openroad -python -no_splash -no_init tests/vt_share.py build/qm_bank/final.odb
 step vt_top openroad -python -no_splash -no_init tests/vt_share.py build/revati_qm/final.odb
 step scan_bank python3 tests/scan_shift/run.py build/qm_bank "$out/scan_bank"
+step scan_top python3 tests/scan_shift/run.py build/revati_qm "$out/scan_top"
+step flat_timing python3 tests/flat_timing/run.py build --out "$out/flat_timing" --jobs 4
 
 echo
 [ ${#failures[@]} -gt 0 ] && echo "missed: ${failures[*]}"

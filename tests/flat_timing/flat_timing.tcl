@@ -40,6 +40,13 @@ progress "netlists and parasitics read"
 set ::clock_tree_built 1
 read_sdc constraints/revati_qm/$mode.sdc
 set_propagated_clock [all_clocks]
+
+# An ICG whose test enable is held at 1 passes no rising edge in OpenSTA, which would leave every
+# register behind a gate without a clock in shift mode. scan_en is freed there instead, so the
+# functional paths are timed at the shift period as well, a superset of the shift paths.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 progress "constraints read"
 
 # slack
