@@ -62,7 +62,7 @@ endef
 MACRO_LEFS  = $(foreach m,$(SYNTH_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(TOP_BLOCK_LEFS)
 MACRO_LIBS  = $(foreach m,$(SYNTH_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(TOP_BLOCK_LIBS)
 LINK_LEFS   = $(foreach m,$(SYNTH_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(TOP_LINK_LEFS)
-TIMING_SDC  = $(PLACE_SDC) $(wildcard constraints/common/*.tcl)
+TIMING_SDC  = $(PLACE_SDC) constraints/common/$(LEVEL).tcl
 
 $(eval $(call stamp_rule,synth,SYNTH_%,$(SYNTH_RTL) $(SCRIPTS)/synth.tcl $(SCRIPTS)/link.tcl $(SCRIPTS)/scan_swap.py $(SCRIPTS)/platform.tcl $(LINK_LEFS)))
 $(eval $(call stamp_rule,floorplan,FLOOR_% TOP_%,$(OUT)/synth.odb $(SCRIPTS)/floorplan.py $(SCRIPTS)/plan.py))
@@ -89,8 +89,11 @@ bank-floorplan-lef:
 .PHONY: bank-floorplan-lef
 endif
 
-# the top's bank views come from the partition's own routed run
-ifneq ($(TOP_BLOCK_LEFS),)
+# The top's bank views come from the partition's own routed run. BANK_AS_IS=1 on the command line
+# takes the views as they stand, while the partition is rebuilt in another make; the stamps still
+# hash their content.
+ifeq ($(BANK_AS_IS),1)
+else ifneq ($(TOP_BLOCK_LEFS),)
 $(TOP_BLOCK_LEFS) $(TOP_BLOCK_LIBS) $(TOP_BLOCK_GDS): bank-abstract
 bank-abstract:
 	$(SUBMAKE) abstract gds

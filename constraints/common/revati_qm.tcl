@@ -80,18 +80,16 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # Reset pins
-# core_rst_n and fab_rst_n have no clock outside. They reach the qm_rst_sync first stages, which we bound
-# to one core period like the other crossings. In test mode they also reach every register through the
-# synchronizer bypass. The tester changes a reset pin only between scan loads and holds it through every
-# capture, so those paths are bounded to one shift period (10 ns) instead of the functional one.
+# core_rst_n and fab_rst_n have no clock outside. They reach the qm_rst_sync first stages, and in test mode
+# every register through the synchronizer bypass, so we bound those paths to one core period and drop hold.
 # The zero input delays only give the pins a launch clock, because OpenSTA's check_setup counts an
-# endpoint that only a max delay from an unclocked port reaches as unconstrained.
+# endpoint that only a max delay from an unclocked port reaches as unconstrained. They name the clock
+# alone, with no reference register, so that with -ignore_clock_latency the bound covers the path from
+# the pin and nothing of the clock tree.
 set reset_pins [get_ports {core_rst_n fab_rst_n}]
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric 0 [get_ports fab_rst_n]
-set_max_delay 10000 -ignore_clock_latency -from $reset_pins
-set_max_delay 1000 -ignore_clock_latency -from $reset_pins \
-  -to [get_pins {u_core_rst_sync.stage1_q*/D u_fab_rst_sync.stage1_q*/D}]
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 
 # mbist_mode gets no bound of its own. Every mode fixes it by case analysis, so no path starts there.

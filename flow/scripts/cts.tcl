@@ -187,7 +187,7 @@ estimate_parasitics -placement
 
 # repair with the tree built
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns $::env(CTS_REPAIR_TNS) -verbose
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
