@@ -37,7 +37,9 @@
       "+test=random +seed=2",
       "+test=mbist",
       "+test=mbist_traffic",
-      "+test=mbist_fault"
+      "+test=mbist_fault",
+      "+test=allocation",
+      "+test=forwarding"
     ],
     "timescale": "1ns/1ps"
   },

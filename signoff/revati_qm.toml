@@ -47,3 +47,14 @@ reason = "scan chains are stitched after global placement, so the RTL ties scan_
 [power]
 mode = "func"
 macro_mw.fakeram7_128x64 = 2.5
+
+# Coverage: code that no input sequence reaches
+[[coverage.exclude]]
+module = "qm_enq_sched"
+text = ["assign limit = (queue_limit[8*q +: 8] > 8'(QUEUE_CAP))"]
+reason = "the register file resets every QLIMIT to 224 and clamps every write to 224, so the scheduler never sees a limit above the cap"
+
+[[coverage.exclude]]
+module = "qm_regfile"
+text = ["default: begin"]
+reason = "the three-bit handshake state leaves reset as WAIT_REQ and every transition names one of its five codes, so the other three never occur"

@@ -1081,10 +1081,13 @@ module revati_qm_tb;
     for (int p = 0; p < 4; p++) reg_write(word_address(REG_LIMIT_HOLD, p), 0);
     for (int p = 0; p < 4; p++) reg_check(word_address(REG_LIMIT_HOLD, p), 0, '1);
 
-    // every page came back: fill again
+    // Every page came back: fill again, queue 31 last. A queue at the cap holds all sixteen slots
+    // with its next page, so the banks end with every page in use, and the last pages that queue
+    // 31 needs for its entries are the last free pages of their banks.
     for (int i = 0; i < CAP; i++) begin
-      for (int q = 0; q < QUEUES; q++) push_item((q + i) % 4, q);
+      for (int q = 0; q < QUEUES - 1; q++) push_item((q + i) % 4, q);
     end
+    for (int i = 0; i < CAP; i++) push_item(i % 4, QUEUES - 1);
     stop_ingress(20000);
     wait_cycles(50);
     check_counts();
@@ -1858,10 +1861,12 @@ module revati_qm_tb;
 
     // Faults seen only by the descending r0 w1 element. A 256-word engine runs that element
     // from about 1,280 to 1,790 cycles after its start and reads word f0 at about 1,310, a
-    // 128-word engine from 640 to 895, reading word 70 at about 670.
-    mbist_restart_window(macro_path(0, 6), 'hf0, 5, 800, 1400);
+    // 128-word engine from 640 to 895, reading word 70 at about 670. Each window opens only after
+    // the up r1 w0 element has passed the word (at about 1,250 and 610), so an engine that
+    // writes and expects the complement of every value misses the fault.
+    mbist_restart_window(macro_path(0, 6), 'hf0, 5, 1280, 1400);
     check_mbist_results(6, 'hf0);
-    mbist_restart_window(page_table_path(0), 'h70, 40, 400, 720);
+    mbist_restart_window(page_table_path(0), 'h70, 40, 640, 720);
     check_mbist_results(32, 'h70);
 
     // with the fault gone the next run passes
@@ -1922,6 +1927,161 @@ module revati_qm_tb;
     check_counts();
   endtask
 
+  // Page allocation order. A bank takes five cycles for one allocation and serves its pending
+  // queues round-robin after the last queue it served. A set that crosses into a slot without a
+  // page waits for that allocation, so the time a burst takes shows the queue's place in its
+  // bank's order.
+  localparam int ALLOCATION_CYCLES = 5;
+
+  // Push count entries for one queue over the four ports and return the cycles from the first
+  // entry taken to the last.
+  task automatic timed_burst(input int queue, input int count, output longint span);
+    int first;
+    for (int i = 0; i < count; i++) push_item(i % 4, queue);
+    stop_ingress(1000);
+    first = model_queue[queue].size() - count;
+    span = model_queue[queue][model_queue[queue].size() - 1].accept_cycle - model_queue[queue][first].accept_cycle;
+  endtask
+
+  // After a core reset every queue waits for its slot-1 page, and bank (q + 1) mod 4 serves its
+  // eight queues in ascending order. The burst crosses into slot 1 with its fourth row, so queue q
+  // waits for q div 4 + 1 allocations.
+  task automatic allocation_after_reset();
+    longint span;
+    for (int q = 0; q < QUEUES; q++) begin
+      core_reset_pulse(4);
+      wait_ports_ready(400);
+      timed_burst(q, 24, span);
+      if (span > longint'(7 + ALLOCATION_CYCLES * (q / 4))) begin
+        fail($sformatf("queue %0d took %0d cycles for its burst after a reset, so its bank served it late", q, span));
+      end
+      drain(2000);
+    end
+  endtask
+
+  // Queues a, a + 1 and r become pending for one bank in the same set, while the bank's pointer
+  // still rests on the last queue it served after the reset, above all three. The bank serves
+  // them in that order, so a + 1 waits for two allocations at most.
+  task automatic allocation_round_robin(input int bank);
+    int queues [3];
+    int slots [3];
+    int base;
+    longint span;
+    core_reset_pulse(4);
+    wait_ports_ready(400);
+    wait_cycles(60);
+
+    // tail slots whose following slot is in this bank
+    base = (bank == 1 || bank == 2) ? 2 : 0;
+    queues = '{base, base + 1, base + 5};
+    for (int i = 0; i < 3; i++) begin
+      slots[i] = ((bank - queues[i] - 1) % 4 + 4) % 4;
+      if (slots[i] == 0) slots[i] = 4;
+      for (int k = 0; k < 16 * slots[i] - 1; k++) push_item(k % 4, queues[i]);
+    end
+    stop_ingress(1000);
+    wait_cycles(60);
+
+    // one set crosses all three, then a + 1 gets a burst that crosses again
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    for (int i = 0; i < 3; i++) push_item(i, queues[i]);
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    timed_burst(queues[1], 24, span);
+    if (span > longint'(9 + ALLOCATION_CYCLES)) begin
+      fail($sformatf("queue %0d took %0d cycles for its burst, so bank %0d did not serve it second", queues[1], span, bank));
+    end
+    drain(3000);
+  endtask
+
+  // A set whose four queues cross a page goes ahead in the first cycle of the synchronized core
+  // reset (lead 0) or in the cycle before it (lead 1). Either way the queues must start again from
+  // their reset pages.
+  task automatic reset_at_crossing(input int group, input int lead);
+    int queues [4];
+    core_reset_pulse(4);
+    wait_ports_ready(400);
+    wait_cycles(60);
+    for (int p = 0; p < 4; p++) begin
+      queues[p] = 4 * group + p;
+      for (int i = 0; i < 15; i++) push_item(p, queues[p]);
+    end
+    stop_ingress(500);
+    wait_cycles(20);
+
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    if (lead == 1) begin
+      for (int p = 0; p < 4; p++) push_item(p, queues[p]);
+      @(posedge core_clk);
+      #(core_period_ns * 0.3);
+    end
+    core_rst_n = 1'b0;
+    if (lead == 0) begin
+      for (int p = 0; p < 4; p++) push_item(p, queues[p]);
+    end
+    wait_cycles(5);
+    #(core_period_ns * 0.4);
+    core_rst_n = 1'b1;
+    wait_ports_ready(400);
+
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 20; i++) push_item(p, queues[p]);
+    end
+    drain(2000);
+  endtask
+
+  // page allocation order, and core resets that meet page crossings
+  task automatic test_allocation();
+    power_on_reset();
+    allocation_after_reset();
+    for (int bank = 0; bank < 4; bank++) allocation_round_robin(bank);
+    for (int group = 0; group < 8; group++) begin
+      reset_at_crossing(group, 0);
+      reset_at_crossing(group, 1);
+    end
+    wait_after_core_reset();
+    check_counts();
+  endtask
+
+  // Write-queue forwarding. A bank read in nearly every cycle cannot drain its write queues, so
+  // reads find their rows still queued. Queues 0, 4, 8 and 12 keep the same slot and offset, so
+  // each of their sets writes one column four times. A forwarded word with a flipped bit would
+  // still return good data, so the ECC counters are checked as well.
+  task automatic test_forwarding();
+    power_on_reset();
+
+    // four ports on one column
+    deq_queue_set = 32'h0000_1111;
+    deq_mode = DEQ_RANDOM;
+    deq_rate = 100;
+    for (int i = 0; i < 80; i++) begin
+      for (int p = 0; p < 4; p++) push_item(p, 4 * p);
+    end
+    stop_ingress(4000);
+    drain(3000);
+    check_ecc_counters();
+
+    // Eight queues of one bank, from a reset that puts them all in slot 0. Bursts alternate with
+    // sparse writes, so that pops also meet write queues that hold only a few entries.
+    for (int bank = 0; bank < 4; bank++) begin
+      core_reset_pulse(4);
+      wait_after_core_reset();
+      enq_queue_set = 32'h1111_1111 << bank;
+      deq_queue_set = enq_queue_set;
+      deq_mode = DEQ_RANDOM;
+      for (int phase = 0; phase < 6; phase++) begin
+        enq_rate = phase % 2 == 0 ? 100 : 25;
+        deq_rate = phase % 3 == 0 ? 100 : 60;
+        wait_cycles(300);
+      end
+      drain(4000);
+      check_counts();
+      check_ecc_counters();
+    end
+  endtask
+
   task automatic run_test(input string name);
     if (name == "workload") test_workload();
     else if (name == "capacity") test_capacity();
@@ -1932,6 +2092,8 @@ module revati_qm_tb;
     else if (name == "mbist") test_mbist();
     else if (name == "mbist_traffic") test_mbist_traffic();
     else if (name == "mbist_fault") test_mbist_fault();
+    else if (name == "allocation") test_allocation();
+    else if (name == "forwarding") test_forwarding();
     else fail($sformatf("unknown test %s", name));
   endtask
 

@@ -34,7 +34,7 @@ verdict() {
 }
 
 step lock signoff lock
-step top_function verdict "$out/top_function.log" signoff/revati_qm.toml --only lock,design,bench,mutants --out build/signoff-ci/top_function
+step top_function verdict "$out/top_function.log" signoff/revati_qm.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/top_function
 step bank_flow make --no-print-directory -f flow/flow.mk LEVEL=qm_bank NUM_CORES=8 gpl
 step bank_floorplan_check make --no-print-directory -f flow/flow.mk LEVEL=qm_bank NUM_CORES=8 check-gpl
 step bank_early verdict "$out/bank_early.log" signoff/qm_bank.toml --early build/qm_bank/gpl.odb --out build/signoff-ci/bank_early

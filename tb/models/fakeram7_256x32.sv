@@ -10,9 +10,14 @@ module fakeram7_256x32 (
 
   logic [31:0] memory [256];
   string       path;
+  string       matched_path;
+  bit          stuck;
 
+  // The stuck-bit path is compared again only when the bench changes it.
   initial begin
-    path = $sformatf("%m");
+    path = qm_sram_fault_pkg::bare_path($sformatf("%m"));
+    matched_path = "";
+    stuck = 1'b0;
   end
 
   // A write replaces the word, and the read port returns the old word in the same cycle. The
@@ -24,7 +29,11 @@ module fakeram7_256x32 (
         memory[addr_in] <= wd_in;
       end
       word = memory[addr_in];
-      if (qm_sram_fault_pkg::stuck_here(path) && int'(addr_in) == qm_sram_fault_pkg::stuck_addr) begin
+      if (qm_sram_fault_pkg::stuck_path != matched_path) begin
+        matched_path = qm_sram_fault_pkg::stuck_path;
+        stuck = qm_sram_fault_pkg::path_matches(path, matched_path);
+      end
+      if (stuck && int'(addr_in) == qm_sram_fault_pkg::stuck_addr) begin
         for (int b = 0; b < 32; b++) begin
           if (b == qm_sram_fault_pkg::stuck_bit) begin
             word[b] = qm_sram_fault_pkg::stuck_value;

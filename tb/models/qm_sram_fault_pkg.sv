@@ -9,29 +9,33 @@ package qm_sram_fault_pkg;
   bit    stuck_value = 1'b0;
 
   // The path given is the RTL one. A flattened netlist escapes the names below a partition and
-  // can put a u_ in front of them, so the macro's own path is compared without escapes, and
-  // with that prefix allowed at one level.
-  function automatic bit stuck_here(string own_path);
+  // can put a u_ in front of them, so each macro keeps its own path without escapes and compares
+  // it with that prefix allowed at one level.
+  function automatic string bare_path(string own_path);
     string bare;
-    if (stuck_path == "") begin
-      return 1'b0;
-    end
     bare = "";
     for (int i = 0; i < own_path.len(); i++) begin
       if (own_path[i] != "\\" && own_path[i] != " ") begin
         bare = {bare, own_path.substr(i, i)};
       end
     end
-    if (bare == stuck_path) begin
+    return bare;
+  endfunction
+
+  function automatic bit path_matches(string bare, string wanted);
+    if (wanted == "") begin
+      return 1'b0;
+    end
+    if (bare == wanted) begin
       return 1'b1;
     end
     // Icarus takes no substr() inside a concatenation, hence the two temporaries.
-    for (int i = 0; i < stuck_path.len() - 1; i++) begin
+    for (int i = 0; i < wanted.len() - 1; i++) begin
       string head;
       string tail;
-      if (stuck_path[i] == ".") begin
-        head = stuck_path.substr(0, i);
-        tail = stuck_path.substr(i + 1, stuck_path.len() - 1);
+      if (wanted[i] == ".") begin
+        head = wanted.substr(0, i);
+        tail = wanted.substr(i + 1, wanted.len() - 1);
         if (bare == {head, "u_", tail}) begin
           return 1'b1;
         end
