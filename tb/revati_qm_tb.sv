@@ -157,6 +157,10 @@ module revati_qm_tb;
   int probe_queue;
   longint probe_returns [$];
 
+  // entries pushed into each bank column's write queue since the banks were last reset, which
+  // gives the ring index that the next push takes (modulo the write-queue depth of 16)
+  int column_pushes [4][4];
+
   longint enq_entries_seen;
   longint deq_entries_seen;
   longint deq_requests_seen;
@@ -230,6 +234,9 @@ module revati_qm_tb;
       end
     end
     for (int i = 0; i < 16; i++) nonempty_history[i] = '0;
+    for (int b = 0; b < 4; b++) begin
+      for (int c = 0; c < 4; c++) column_pushes[b][c] = 0;
+    end
     pending.delete();
     inject_pending_mode = 0;
     last_transfer_edge = cycle;
@@ -273,6 +280,7 @@ module revati_qm_tb;
       inject_pending_mode = 0;
     end
     model_queue[queue].push_back(record);
+    column_pushes[record.bank][position % 4]++;
     accepted_total[queue]++;
   endfunction
 
@@ -1034,6 +1042,40 @@ module revati_qm_tb;
     if (nonempty != 0) fail("nonempty set in the idle window");
   endtask
 
+  // Pages go out lowest first, so from a core reset a bank hands out its pages in order while
+  // none is freed. Every queue but two is filled to the cap and queue z to 100 entries, which
+  // leaves pages 0 to 121 of the bank in use. Queue y then takes page 122 for its slot 2, and is
+  // dequeued up to that slot. With y still named on the request port, the free port shows page
+  // 122 without free_valid, and z's next page in the bank, which it fills, must be 123.
+  task automatic page_at_free_port(input int bank);
+    int y;
+    int z;
+    core_reset_pulse(4);
+    wait_after_core_reset();
+    y = (bank + 2) % 4;
+    z = (bank + 1) % 4;
+    for (int i = 0; i < CAP; i++) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (q != y && (q != z || i < 100)) push_item((q + i) % 4, q);
+      end
+    end
+    stop_ingress(20000);
+    wait_cycles(50);
+    for (int i = 0; i < 48; i++) push_item(i % 4, y);
+    stop_ingress(500);
+    wait_cycles(50);
+    for (int i = 0; i < 8; i++) deq_script.push_back(y);
+    deq_mode = DEQ_SCRIPT;
+    wait_requests_done(200);
+    deq_mode = DEQ_OFF;
+    if (deq_req_queue != 5'(y)) fail("request port no longer names the queue at page 122");
+    for (int i = 100; i < 208; i++) push_item(i % 4, z);
+    stop_ingress(2000);
+    wait_cycles(50);
+    check_counts();
+    drain(20000);
+  endtask
+
   // R1 and R2: reset with idle banks, every queue at the cap, then traffic at the cap
   task automatic test_capacity();
     logic [31:0] value;
@@ -1092,6 +1134,8 @@ module revati_qm_tb;
     wait_cycles(50);
     check_counts();
     drain(20000);
+
+    page_at_free_port(1);
   endtask
 
   // R3, R5 and R6: shallow queue, deep queue, same-bank page crossings
@@ -2045,6 +2089,123 @@ module revati_qm_tb;
     check_counts();
   endtask
 
+  // Sixteen queues with their tails in one bank, from a core reset: queues q = bank (mod 4) in
+  // slot 0, and queues q = bank - 1 (mod 4), which get 16 entries to move into slot 1. All sixteen
+  // tails then sit at offset 0 and the bank's write queues at ring index 0.
+  task automatic bank_group(input int bank, output int group [16]);
+    core_reset_pulse(4);
+    wait_after_core_reset();
+    for (int i = 0; i < 8; i++) begin
+      group[i] = 4 * i + bank;
+      group[8 + i] = 4 * i + (bank + 3) % 4;
+      for (int k = 0; k < 16; k++) push_item(k % 4, group[8 + i]);
+    end
+    stop_ingress(1000);
+    wait_cycles(40);
+  endtask
+
+  // Push rows of four entries to free members of the group until the column's next write-queue
+  // index is target. Four consecutive offsets write the column exactly once.
+  task automatic pad_column(input int bank, input int column, input int target, input int group [16], input bit reserved [16]);
+    for (int round = 0; round < 40 && column_pushes[bank][column] % 16 != target; round++) begin
+      int pick;
+      pick = -1;
+      for (int i = 0; i < 16; i++) begin
+        int position;
+        position = int'(accepted_total[group[i]] % 256);
+        if (pick < 0 && !reserved[i] && position % 16 <= 12 && bank_of(group[i], position) == bank) pick = i;
+      end
+      if (pick < 0) begin
+        fail($sformatf("no queue left to move bank %0d column %0d to index %0d", bank, column, target));
+        return;
+      end
+      for (int p = 0; p < 4; p++) push_item(p, group[pick]);
+      stop_ingress(200);
+    end
+    wait_cycles(40);
+  endtask
+
+  // Four sets of four entries for column 3 of one bank in consecutive cycles, while reads of that
+  // bank in every cycle keep its write queue from draining. The queue then holds all sixteen
+  // entries with head and tail at index 0, and the first queue reads the row of the oldest entry,
+  // which must be forwarded although no younger entry matches.
+  task automatic write_queue_full(input int bank);
+    int group [16];
+    bank_group(bank, group);
+    for (int i = 0; i < 16; i++) begin
+      for (int k = 0; k < 3; k++) push_item(k, group[i]);
+    end
+    stop_ingress(500);
+    wait_cycles(40);
+    if (column_pushes[bank][3] % 16 != 0) fail($sformatf("bank %0d column 3 not at index 0", bank));
+
+    // the slot-0 queues hold a row each in this bank, for reads in the cycles before and after
+    for (int set = 0; set < 4; set++) begin
+      for (int p = 0; p < 4; p++) push_item(p, group[4 * set + p]);
+    end
+    deq_script.delete();
+    for (int i = 1; i < 8; i++) deq_script.push_back(group[i]);
+    deq_script.push_back(group[0]);
+    for (int i = 1; i < 5; i++) deq_script.push_back(group[i]);
+    deq_mode = DEQ_SCRIPT;
+    stop_ingress(200);
+    wait_requests_done(100);
+    deq_mode = DEQ_OFF;
+    drain(2000);
+  endtask
+
+  // Three sets of four entries for column 1 of one bank, starting at write-queue index 7, so the
+  // third set wraps the ring from index 15 while the first set's last entry still waits at 10.
+  task automatic write_queue_wrap(input int bank);
+    int group [16];
+    bit reserved [16];
+    bank_group(bank, group);
+    for (int i = 0; i < 16; i++) reserved[i] = i < 12;
+    for (int i = 0; i < 12; i++) push_item(i % 4, group[i]);
+    stop_ingress(200);
+    pad_column(bank, 1, 7, group, reserved);
+    for (int set = 0; set < 3; set++) begin
+      for (int p = 0; p < 4; p++) push_item(p, group[4 * set + p]);
+    end
+    stop_ingress(200);
+    wait_cycles(40);
+    drain(2000);
+  endtask
+
+  // A set of four column-1 entries from index 5, then one entry at 9 and one at 10, each after the
+  // write queue has drained. Twelve more column-1 entries bring the tail to index 7, and a set of
+  // four then fills 7 to 10 while the head waits at 7.
+  task automatic write_queue_stray(input int bank);
+    int group [16];
+    bit reserved [16];
+    bank_group(bank, group);
+    for (int i = 0; i < 16; i++) reserved[i] = i < 10;
+    for (int i = 0; i < 10; i++) begin
+      if (i != 4 && i != 5) push_item(i % 4, group[i]);
+    end
+    stop_ingress(200);
+    pad_column(bank, 1, 5, group, reserved);
+    for (int p = 0; p < 4; p++) push_item(p, group[p]);
+    stop_ingress(200);
+    wait_cycles(30);
+    push_item(0, group[4]);
+    push_item(1, group[4]);
+    stop_ingress(200);
+    wait_cycles(30);
+    push_item(0, group[5]);
+    push_item(1, group[5]);
+    stop_ingress(200);
+    wait_cycles(30);
+    if (column_pushes[bank][1] % 16 != 11) fail($sformatf("bank %0d column 1 at index %0d, not 11", bank, column_pushes[bank][1] % 16));
+    for (int i = 0; i < 4; i++) reserved[i] = 1'b0;
+    for (int i = 4; i < 10; i++) reserved[i] = 1'b1;
+    pad_column(bank, 1, 7, group, reserved);
+    for (int p = 0; p < 4; p++) push_item(p, group[6 + p]);
+    stop_ingress(200);
+    wait_cycles(40);
+    drain(2000);
+  endtask
+
   // Write-queue forwarding. A bank read in nearly every cycle cannot drain its write queues, so
   // reads find their rows still queued. Queues 0, 4, 8 and 12 keep the same slot and offset, so
   // each of their sets writes one column four times. A forwarded word with a flipped bit would
@@ -2080,6 +2241,15 @@ module revati_qm_tb;
       check_counts();
       check_ecc_counters();
     end
+
+    // write-queue rings at their edges
+    enq_queue_set = '1;
+    deq_queue_set = '1;
+    write_queue_full(1);
+    write_queue_wrap(2);
+    write_queue_stray(3);
+    check_counts();
+    check_ecc_counters();
   endtask
 
   task automatic run_test(input string name);
