@@ -85,3 +85,25 @@ without fill.
      - not routed
      -
      - top-placement
+   * - bank-4
+     - qm_bank
+     - 904b7ae (RTL of 7c7f45a)
+     - final, GDS, views; SIGNOFF PASS
+     - +13.6
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 4,228 um2
+     - bank-signoff
+   * - top-8
+     - revati_qm
+     - 7c7f45a
+     - clock tree; global route overflowed (4 tracks)
+     - -39.7 (after the tree)
+     - -1,040
+     - +17.8 (estimated)
+     - 4 in 3 gcells
+     - not routed
+     -
+     - top-clock-route
