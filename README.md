@@ -9,49 +9,58 @@ and a top level (`revati_qm`, two 128x64 page-table SRAMs), 34 macros in all.
 
 ![Placed top level](runs/top-place.png)
 
-The placed top level (run top-7): the four banks in a 2x2 array around the spine, which holds
+The placed top level (run top-8): the four banks in a 2x2 array around the spine, which holds
 every top-level cell and the two page-table macros, with the plain horizontal channel between
 the north and south pairs. The routed bank alone is in `runs/bank-route.png`.
 
 ## Status
 
-Figures come from the runs named in the table, on the RTL of commit eaa65c0 unless noted, and
-are recorded in `runs/`. Nothing is signed off yet: the top level is placed but has no clock
-tree, routing or GDS, so neither level has had one whole sign-off run.
+The bank partition is signed off: the sign-off command gave SIGNOFF PASS on a clean rebuild of
+the bank (run bank-4, commit 904b7ae, `runs/bank-signoff.rst`). The top level is not: it has its
+clock tree, but its first global route overflowed by four tracks and its routing, GDS and
+sign-off run are the next work (`runs/top-clock-route.rst`). Figures name the run and commit that
+made them.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained enqueue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,996 | bench `+test=workload`, eaa65c0 |
-| Sustained dequeue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,939 | bench `+test=workload`, eaa65c0 |
-| Dequeue latency, request to response | 11 cycles | 8 | every bench run, eaa65c0 |
-| MBIST run, mode pin to done | 8,000 cycles | 2,619 | bench `+test=mbist`, eaa65c0 |
-| Bank setup slack at SS, routed and extracted, all four modes | 0 | +13.6 ps | bank-3 sign-off, d3526e0 |
-| Bank hold slack at FF, routed and extracted, all four modes | 0 | +13.9 ps | bank-3 sign-off, d3526e0 |
-| Bank port registers from the mean clock arrival | 30 ps | 22.5 ps | bank-3 sign-off, d3526e0 |
-| Bank clock-pin slew at TT | 60 ps | 44.9 ps | bank-3 sign-off, d3526e0 |
-| Bank static IR drop | 1.0% | passed | bank-3 sign-off, d3526e0 |
-| Bank DRC and LVS | no error beyond a stock block's | passed | bank-3 sign-off, d3526e0 |
-| Top placed setup WNS at SS (estimated wires) | -50 ps | +1.3 ps | top-7, eaa65c0 |
-| Top routed timing, IR drop, DRC, LVS | | not built yet | |
-| SLVT share of cells | 35% | 0.05% bank, 2.2% top | bank-3, top-7 |
-| Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.232, 11.9 um | top-7 |
-| Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,921 | first synthesis, 836e957 |
-| Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 34,778 | top-7, eaa65c0 |
-| Idle to full-load standard-cell power | 15% | not measured yet | |
-| Mutants caught, all modules | 85% | 73% (22 of 30) | CI dry run of commit f622b99 (RTL of eaa65c0) |
+| Sustained enqueue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,996 | bench `+test=workload`, bank-4 sign-off, 904b7ae |
+| Sustained dequeue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,939 | bench `+test=workload`, bank-4 sign-off, 904b7ae |
+| Dequeue latency, request to response | 11 cycles | 8 | every bench run, 904b7ae |
+| MBIST run, mode pin to done | 8,000 cycles | 2,619 | bench `+test=mbist`, 904b7ae |
+| Bank setup slack at SS, routed and extracted, all four modes | 0 | +13.6 ps | bank-4 sign-off, 904b7ae |
+| Bank hold slack at FF, routed and extracted, all four modes | 0 | +13.9 ps | bank-4 sign-off, 904b7ae |
+| Bank port registers from the mean clock arrival | 30 ps | 22.5 ps | bank-4 (flow report), 904b7ae |
+| Bank static IR drop, DRC, LVS, equivalence, crossings | as specified | passed | bank-4 sign-off, 904b7ae |
+| Bank mutants caught, all modules and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | bank-4 sign-off, 904b7ae |
+| Top setup WNS at SS after the clock tree (estimated wires) | 0 | -39.7 ps (enqueue inputs) | top-8, 7c7f45a |
+| Top hold WNS at FF after the clock tree (estimated wires) | 0 | +17.8 ps | top-8, 7c7f45a |
+| Bank registers against the top registers' mean arrival (integration notes, Port budgets) | 50 ps early, 100 ps late at SS | 14.0 ps early at SS (26.6 ps at FF) | top-8, 7c7f45a |
+| Top routed timing, IR drop, DRC, LVS | | not routed yet | |
+| Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | CI dry run, 8c79a7a |
+| Lines and branches covered, all runs | 90% | 99.7%, 98.7% | CI dry run, 8c79a7a |
+| SLVT share of cells | 35% | 0.05% bank, 2.2% top | bank-4, top-8 |
+| Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.232, 11.9 um | top-8 |
+| Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,921 | bank-4 |
+| Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 34,766 | top-8, 7c7f45a |
+| Idle to full-load standard-cell power, banks | 15% | 0.32% | own check on bank-3's netlist, 3e263e4 |
+| Idle to full-load standard-cell power, whole design | 15% | not measured (needs the routed top) | |
 
 What is closed: the specification and review table, both protocol models and the reference
-model, the full RTL of both levels, the testbench (ten runs, all passing, under 4 s together),
-the constraints of both levels in all four modes, the bank from RTL to GDS and views with every
-timing, layout, logic and deck check of the sign-off command passing (run bank-3), and the top
-level placed at 1.0 GHz.
+model, the full RTL of both levels, the testbench (twelve runs, all passing), the constraints of
+both levels in all four modes, the flow from RTL to GDS and views with a scripted ECO stage, and
+the bank partition, signed off. The project's own checks exist and were each seen to fail on a
+bad input: the four-state reset simulation, the Vt share, the scan shift simulation of either
+level, flat timing across both levels, the idle power ratio and the bank's port budgets against
+the top's paths. Coverage runs in CI.
 
-What is open is listed in `signoff/pending` with its figure: the top's clock tree, routing, GDS
-and views; the whole sign-off runs of both levels; the mutant score; the project's own scan
-shift simulation, flat timing and idle-power scripts; and the size of the top level, which is
-about twice its plan (see `runs/first-synthesis.rst`). The locked limits give planned cell
-counts of 48,000 for the bank and 34,000 for the top, twice the specification's figures; they
-are kept as locked and the item is listed.
+What is open is listed in `signoff/pending` with its figure: the top's routing, GDS, views and
+sign-off run, with the enqueue input paths at -40 ps after the tree; the top's mutant score,
+whose survivors were each examined and none shows at the ports; the own checks that need the
+routed top (flat timing, the whole design's power ratio, the top's scan shift and port budgets);
+and the size of the top level, which is about twice its plan (`runs/first-synthesis.rst`). The
+locked limits give planned cell counts of 48,000 for the bank and 34,000 for the top, twice the
+specification's figures; they are kept as locked and the item is listed. RTL freeze is not
+declared, because the top has not been routed on this RTL.
 
 ## Layout of the repository
 
@@ -78,11 +87,12 @@ missing) and gcc.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off lock, design, bench and mutants on the RTL, the bank through global placement with its gates and floorplan check, the top's synthesis, and the early constraint checks of both levels. It takes about 20 minutes on 8 threads and ends with `N passed, N failed`. |
+| `make ci` | The test command, run by `.ci/run`: sign-off lock, design, bench, coverage and mutants on the RTL, the bank through global placement with its gates and floorplan check, the top's synthesis, and the early constraint checks of both levels. It takes about 19 minutes on 8 threads and ends with `N passed, N failed`. |
 | `make bench` | The bench on the RTL through the sign-off command |
 | `make lint` | Verilator lint of the whole design |
 | `make model` | The Murphi models (expected passes and expected failures) and the reference model's self-test, outside CI |
 | `make bank`, `make top` | The physical flow through placement; `make -f flow/flow.mk LEVEL=qm_bank final gds abstract` takes the bank to GDS and views |
 | `make check-own`, `make check-scan` | The project's own four-state reset simulation and Vt-share check, and the scan shift simulation of the bank's final netlist |
+| `make signoff` | Both levels from RTL to GDS and views, the sign-off command at both levels and every own check (`tests/signoff.sh`), outside CI; about three hours on 8 threads |
 
 `build/` holds every result and is never committed.
