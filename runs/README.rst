@@ -99,11 +99,11 @@ without fill.
    * - top-8
      - revati_qm
      - 7c7f45a
-     - clock tree; global route overflowed (4 tracks)
-     - -39.7 (after the tree)
-     - -1,040
-     - +17.8 (estimated)
-     - 4 in 3 gcells
+     - clock tree; global route without overflow at the second try, stopped in repair (GRT-0229)
+     - -39.7 after the tree, -487 on routed estimates before repair
+     - -1,040 after the tree
+     - +17.8 after the tree (estimated)
+     - 4 in 3 gcells, then 0
      - not routed
      -
      - top-clock-route

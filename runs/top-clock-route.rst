@@ -51,3 +51,31 @@ Both levels were built from a clean checkout in one build folder with the flow's
 targets. The bank's clean rebuild gave exactly the figures and views of run bank-3 (setup
 +13.6 ps at SS, hold +14.2 ps at FF after extraction; the four views are byte-identical), so the
 bank-3 sign-off record still describes it.
+
+Global route
+------------
+
+The first global route of run top-8 overflowed by one or two vertical tracks in three gcells at
+the spine's east edge (x 161 to 164 um, y 108 um), where bank read and write data leave the spine
+for the channel mouth. With the upper layers at an adjustment of 0.15 instead of 0.20 the second
+global route had no overflow. Its repair then found the routed wires far slower than the
+placement estimate. repair_design inserted 640 buffers in 196 nets for 232 slew violations, and
+the worst setup paths ran into the bank input pins (``rd_row``, ``mbist_sel``, ``mbist_start``)
+at -487 ps. The repair had reached -165 ps when the incremental global route stopped the run:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 232 slew violations.
+   [INFO RSZ-0038] Inserted 640 buffers in 196 nets.
+   [INFO RSZ-0094] Found 558 endpoints with setup violations.
+   [INFO RSZ-0099] Repairing 111 out of 558 (20.00%) violating endpoints...
+         16* | ... | -486.607 |   -43835.0 | ... | u_bank0/rd_row[0]
+         81* | ... | -202.626 |   -41672.0 | ... | nonempty[21]
+        116* | ... | -165.207 |   -41258.2 | ... | u_enq_sched.head_takes[90]/D
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (161, 0) usage=65535 limit=3400
+
+The usage of 65535 on an edge at the die's south boundary is an unsigned count that went below
+zero, so this is a fault of the incremental router rather than real demand. The top is therefore
+not routed in this session. The next run repairs on the global route's parasitics without
+incremental routing and routes globally once more afterwards, and the spine, at 87% utilisation
+after the tree, needs more room for the buffers that the routed wires call for.

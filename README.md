@@ -17,8 +17,9 @@ the north and south pairs. The routed bank alone is in `runs/bank-route.png`.
 
 The bank partition is signed off: the sign-off command gave SIGNOFF PASS on a clean rebuild of
 the bank (run bank-4, commit 904b7ae, `runs/bank-signoff.rst`). The top level is not: it has its
-clock tree, but its first global route overflowed by four tracks and its routing, GDS and
-sign-off run are the next work (`runs/top-clock-route.rst`). Figures name the run and commit that
+clock tree and a global route without overflow, but the repair on the routed estimate stopped in
+the incremental router (GRT-0229) with the bank input pins still at -165 ps, so its detailed
+routing, GDS and sign-off run are the next work (`runs/top-clock-route.rst`). Figures name the run and commit that
 made them.
 
 | Target (specification) | Limit | Measured | Run, commit |
@@ -35,7 +36,9 @@ made them.
 | Top setup WNS at SS after the clock tree (estimated wires) | 0 | -39.7 ps (enqueue inputs) | top-8, 7c7f45a |
 | Top hold WNS at FF after the clock tree (estimated wires) | 0 | +17.8 ps | top-8, 7c7f45a |
 | Bank registers against the top registers' mean arrival (integration notes, Port budgets) | 50 ps early, 100 ps late at SS | 14.0 ps early at SS (26.6 ps at FF) | top-8, 7c7f45a |
+| Top setup WNS at SS on the global route, before and during repair | 0 | -487 ps, -165 ps when stopped | top-8, 7c7f45a |
 | Top routed timing, IR drop, DRC, LVS | | not routed yet | |
+| Top scan chains through both levels' netlists | 11 chains shift | 11 of 11 pass | own check on top-8 after the tree with bank-4 |
 | Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | CI dry run, 8c79a7a |
 | Lines and branches covered, all runs | 90% | 99.7%, 98.7% | CI dry run, 8c79a7a |
 | SLVT share of cells | 35% | 0.05% bank, 2.2% top | bank-4, top-8 |
