@@ -43,7 +43,7 @@ proc write_port_register_report {stage clock} {
     lappend port_registers [get_full_name [[$path_end pin] instance]]
   }
   foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 20000 -endpoint_path_count 1] {
-    lappend port_registers [get_full_name [[lindex [[$path_end path] pins] 0] instance]]
+    lappend port_registers [get_full_name [[[[$path_end path] start_path] pin] instance]]
   }
   set port_registers [lsort -unique $port_registers]
   set fh [open $out/reports/${stage}_port_registers.txt a]
