@@ -74,6 +74,24 @@ at -487 ps. The repair had reached -165 ps when the incremental global route sto
         116* | ... | -165.207 |   -41258.2 | ... | u_enq_sched.head_takes[90]/D
    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (161, 0) usage=65535 limit=3400
 
+A separate global route of the same database, read without repair, shows why the routed wires
+are so much slower. The row address and the MBIST start go to all four banks from one driver
+each, so one net spans the die from the spine into every quadrant, and its routed length is far
+beyond the placement estimate that the tree stage repaired against:
+
+.. code-block:: text
+
+   global route of top-8's clock-tree database, before repair, func at SS
+   u_deq_ctrl.issue_row[1] -> INVx2 (4 loads, 188.9 fF, slew 1251 ps) -> u_bank0/rd_row[1]
+       arrival 2687.4 ps, required 1040.8 ps, slack -1646.6 ps
+   bank_mbist_start -> INVx3 -> BUFx2 -> BUFx3 (4 loads, 140.7 fF) -> u_bank3/mbist_start
+       slack -512.5 ps
+   worst slack -1646.6 ps, total -103,743.6 ps
+
+The fix is a driver for each bank, placed by its pins, for every net that fans out to all four
+banks (a split in the netlist or a repair by load), and a wire estimate at placement that matches
+the layers these nets take.
+
 The usage of 65535 on an edge at the die's south boundary is an unsigned count that went below
 zero, so this is a fault of the incremental router rather than real demand. The top is therefore
 not routed in this session. The next run repairs on the global route's parasitics without
