@@ -18,9 +18,9 @@ the north and south pairs. The routed bank alone is in `runs/bank-route.png`.
 The bank partition is signed off: the sign-off command gave SIGNOFF PASS on a clean rebuild of
 the bank (run bank-4, commit 904b7ae, `runs/bank-signoff.rst`). The top level is not: it has its
 clock tree and a global route without overflow, but the repair on the routed estimate stopped in
-the incremental router (GRT-0229) with the bank input pins still at -165 ps, so its detailed
-routing, GDS and sign-off run are the next work (`runs/top-clock-route.rst`). Figures name the run and commit that
-made them.
+the incremental router (GRT-0229) with the bank input pins still at -165 ps. The worst of those
+are nets that one driver sends to all four banks. Its detailed routing, GDS and sign-off run are
+the next work (`runs/top-clock-route.rst`). Figures name the run and commit that made them.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
