@@ -39,8 +39,8 @@ the next work (`runs/top-clock-route.rst`). Figures name the run and commit that
 | Top setup WNS at SS on the global route, before and during repair | 0 | -487 ps, -165 ps when stopped | top-8, 7c7f45a |
 | Top routed timing, IR drop, DRC, LVS | | not routed yet | |
 | Top scan chains through both levels' netlists | 11 chains shift | 11 of 11 pass | own check on top-8 after the tree with bank-4 |
-| Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | CI dry run, 8c79a7a |
-| Lines and branches covered, all runs | 90% | 99.7%, 98.7% | CI dry run, 8c79a7a |
+| Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | CI dry run, 644a78e |
+| Lines and branches covered, all runs | 90% | 99.7%, 98.7% | CI dry run, 644a78e |
 | SLVT share of cells | 35% | 0.05% bank, 2.2% top | bank-4, top-8 |
 | Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.232, 11.9 um | top-8 |
 | Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,921 | bank-4 |
@@ -90,7 +90,7 @@ missing) and gcc.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off lock, design, bench, coverage and mutants on the RTL, the bank through global placement with its gates and floorplan check, the top's synthesis, and the early constraint checks of both levels. It takes about 19 minutes on 8 threads and ends with `N passed, N failed`. |
+| `make ci` | The test command, run by `.ci/run`: sign-off lock, design, bench, coverage and mutants on the RTL, the bank through global placement with its gates and floorplan check, the top's synthesis, and the early constraint checks of both levels. It takes about 17 minutes on 8 threads and ends with `N passed, N failed`. |
 | `make bench` | The bench on the RTL through the sign-off command |
 | `make lint` | Verilator lint of the whole design |
 | `make model` | The Murphi models (expected passes and expected failures) and the reference model's self-test, outside CI |
