@@ -41,9 +41,9 @@ the next work (`runs/top-clock-route.rst`). Figures name the run and commit that
 | Top scan chains through both levels' netlists | 11 chains shift | 11 of 11 pass | own check on top-8 after the tree with bank-4 |
 | Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | CI dry run, 644a78e |
 | Lines and branches covered, all runs | 90% | 99.7%, 98.7% | CI dry run, 644a78e |
-| SLVT share of cells | 35% | 0.05% bank, 2.2% top | bank-4, top-8 |
-| Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.232, 11.9 um | top-8 |
-| Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,921 | bank-4 |
+| SLVT share of cells | 35% | 0.05% bank, 2.2% top | bank-4, 904b7ae (final); top-8, 7c7f45a (placed) |
+| Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.232, 11.9 um | top-8 floorplan, 7c7f45a |
+| Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,921 | bank-4 synthesis, 904b7ae |
 | Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 34,766 | top-8, 7c7f45a |
 | Idle to full-load standard-cell power, banks | 15% | 0.32% | own check on bank-3's netlist, 3e263e4 |
 | Idle to full-load standard-cell power, whole design | 15% | not measured (needs the routed top) | |
