@@ -29,12 +29,16 @@ if {[env_or ROUTE_CRITICAL_NETS ""] ne ""} {
 # Overflow stops the stage here (GRT-0116) rather than in detailed routing.
 global_route {*}$route_args -congestion_report_file $out/reports/grt_congestion.rpt
 estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout input_pins} -digits 1 \
+  > $out/reports/grt_first_paths.txt
 
 # repair on the routed estimate
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns [env_or ROUTE_REPAIR_TNS $::env(CTS_REPAIR_TNS)] \
   -max_iterations [env_or ROUTE_REPAIR_ITERATIONS 100000] -verbose
-repair_timing -hold -hold_margin [env_or ROUTE_HOLD_MARGIN $::env(CTS_HOLD_MARGIN)] -max_buffer_percent 20
+if {[env_or ROUTE_HOLD_REPAIR 1]} {
+  repair_timing -hold -hold_margin [env_or ROUTE_HOLD_MARGIN $::env(CTS_HOLD_MARGIN)] -max_buffer_percent 20
+}
 # Repair buffers on long routed wires can land over the channel arms, which have no rows, as far
 # from a legal site as the placement stage allows.
 set legalise_args {}
