@@ -11,6 +11,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include flow/$(LEVEL).cfg
 
+ECO_PASSES ?= 2
+
 OUT      := $(FLOW_BUILD)/$(LEVEL)
 SCRIPTS  := flow/scripts
 VIEWS    := $(OUT)/views/$(LEVEL).lef $(foreach c,slow fast typical,$(OUT)/views/$(LEVEL)_$(c).lib)
@@ -155,17 +157,18 @@ $(OUT)/route.odb: $(OUT)/route.stamp
 	$(OPENROAD) -log $(OUT)/logs/route.log $(SCRIPTS)/route.tcl >/dev/null
 	@cat $(OUT)/reports/route_summary.txt
 
-# repair on the extracted routes, and routing of the changes, in two passes: each pass reads a
-# fresh extraction made in a session of its own
+# repair on the extracted routes, and routing of the changes, in ECO_PASSES passes: each pass
+# reads a fresh extraction made in a session of its own
 $(OUT)/eco.odb: $(OUT)/eco.stamp
-	EXTRACT_IN=route.odb EXTRACT_SPEF=route.spef \
-	  $(OPENROAD) -log $(OUT)/logs/extract.log $(SCRIPTS)/extract.tcl >/dev/null
-	ECO_PASS=1 ECO_PASSES=2 ECO_IN=route.odb ECO_SPEF=route.spef ECO_OUT=eco_1.odb \
-	  $(OPENROAD) -log $(OUT)/logs/eco.log $(SCRIPTS)/eco.tcl >/dev/null
-	EXTRACT_IN=eco_1.odb EXTRACT_SPEF=eco_1.spef \
-	  $(OPENROAD) -log $(OUT)/logs/extract_2.log $(SCRIPTS)/extract.tcl >/dev/null
-	ECO_PASS=2 ECO_PASSES=2 ECO_IN=eco_1.odb ECO_SPEF=eco_1.spef ECO_OUT=eco.odb \
-	  $(OPENROAD) -log $(OUT)/logs/eco_2.log $(SCRIPTS)/eco.tcl >/dev/null
+	@set -e; in=route.odb; \
+	for pass in $$(seq 1 $(ECO_PASSES)); do \
+	  out=eco_$$pass.odb; [ $$pass -eq $(ECO_PASSES) ] && out=eco.odb; \
+	  EXTRACT_IN=$$in EXTRACT_SPEF=$${in%.odb}.spef \
+	    $(OPENROAD) -log $(OUT)/logs/extract_$$pass.log $(SCRIPTS)/extract.tcl >/dev/null; \
+	  ECO_PASS=$$pass ECO_IN=$$in ECO_SPEF=$${in%.odb}.spef ECO_OUT=$$out \
+	    $(OPENROAD) -log $(OUT)/logs/eco_$$pass.log $(SCRIPTS)/eco.tcl >/dev/null; \
+	  in=$$out; \
+	done
 	@cat $(OUT)/reports/eco_summary.txt
 
 # filler, extraction, netlist and final timing
