@@ -47,11 +47,12 @@ foreach line [split [read $fh] "\n"] {
   if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> driver]} {
     continue
   }
-  set object [get_ports -quiet $driver]
-  if {[llength $object] == 0} {
-    set object [get_pins -quiet $driver]
+  # A top-level port's net carries the port's name, and get_nets takes no port as its object.
+  if {[llength [get_ports -quiet $driver]]} {
+    set net [get_nets -quiet $driver]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $driver]]
   }
-  set net [get_nets -quiet -of_objects $object]
   set loads 0
   if {[llength $net]} {
     incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
