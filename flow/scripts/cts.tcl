@@ -170,6 +170,59 @@ if {[llength $bank_gates]} {
   trunk_balance
 }
 
+# The tree builder left some leaf buffers below the queue-row gates far from their registers
+# (run top-17: one at the spine's centre clocked ten registers 70 um south, 149 ps of slew at TT
+# against 60). A leaf buffer more than CTS_LEAF_REACH um from the centre of its registers moves
+# to that centre before legalisation.
+set relocated 0
+set reach [env_or CTS_LEAF_REACH ""]
+foreach inst [expr {$reach eq "" ? {} : [$block getInsts]}] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output ""
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      set output [$term getNet]
+    }
+  }
+  if {$output eq "" || $output eq "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  set leaf 1
+  foreach term [$output getITerms] {
+    set sink [$term getInst]
+    if {$sink eq $inst} {
+      continue
+    }
+    if {[string match BUF* [[$sink getMaster] getName]] || [string match ICG* [[$sink getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [centre [$sink getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  if {!$leaf || !$sinks} {
+    continue
+  }
+  set target_x [expr {$sum_x / $sinks}]
+  set target_y [expr {$sum_y / $sinks}]
+  lassign [centre [$inst getBBox]] x y
+  set dbu [$block getDbUnitsPerMicron]
+  if {abs($target_x - $x) + abs($target_y - $y) > $reach * $dbu} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($target_x - [$master getWidth] / 2)}] [expr {int($target_y - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    incr relocated
+  }
+}
+puts "leaf buffers moved to their registers: $relocated"
+
 # legalise the tree buffers
 set_placement_padding -global -left 0 -right 0
 detailed_placement
