@@ -208,3 +208,25 @@ without fill.
      - not routed
      - 4,601 um2 at synthesis
      - top-read-port
+   * - top-16
+     - revati_qm
+     - 1687da3 (flow of aba1a6d, top-15's tree database)
+     - global route; the route gate stopped it at -593.0 ps after the second route
+     - -100.0 after repair on the first route
+     - -
+     - -
+     - 0
+     - not routed
+     -
+     - top-mouth-capacity
+   * - top-17
+     - revati_qm
+     - 1687da3 (flow of 2ad4dbc, top-15's tree database)
+     - final, GDS; sign-off run with --record (SIGNOFF FAIL, 23 checks passed)
+     - -13.2
+     - -25.6
+     - +5.0
+     - 0
+     - 0
+     - 5,857 um2
+     - top-mouth-capacity

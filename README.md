@@ -9,7 +9,7 @@ and a top level (`revati_qm`, two 128x64 page-table SRAMs), 34 macros in all.
 
 ![Routed top level](runs/top-route.png)
 
-The routed top level (run top-11b): the four banks in a 2x2 array around the spine, which holds
+The routed top level (run top-17): the four banks in a 2x2 array around the spine, which holds
 every top-level cell and the two page-table macros, with the plain horizontal channel between
 the north and south pairs. The placement of run top-15 is in `runs/top-place.png` and the routed
 bank of run bank-5 in `runs/bank-route.png`.
@@ -25,31 +25,30 @@ chains and the idle power ratio (0.31%).
 RTL freeze is declared at commit 1687da3. The RTL and the bench have not changed since, and any
 later RTL change must name the report, review finding or failing test that calls for it.
 
-The top level is not signed off. Its last complete layout is still run top-11b (RTL of f3485e5),
-routed to GDS at -37.9 ps setup and -3.1 ps hold after one ECO pass (`runs/top-route.rst`,
-`runs/top-signoff.rst`). Since then the top has gained the clock gates that the specification
-gives its queue state rows (design review case L2), 76 more `qm_icg` gates with enables taken
-from registers (`runs/top-gated.rst`). Without them the whole design drew 22.03% of its
-full-load power idle (limit 15%). With them it draws 11.77% on top-15 after its tree, with
-placement wires at the top, although the top alone still draws 38.36% (4.44 mW idle against
-11.57 mW) and the own check, which holds each level to the limit as well, fails on it.
+The top level is routed to GDS with the frozen RTL and has had its first full sign-off run with
+`--record`, but it is not signed off. Run top-17 (flow of commit 2ad4dbc, RTL of 1687da3, bank-5
+in each copy) routed without a marker and ended at -13.2 ps setup at SS and +5.0 ps hold at FF in
+the flow's final report. The sign-off command gave SIGNOFF FAIL with 23 checks passed, DRC, LVS,
+equivalence, gate-level simulation, crossings and mutants among them
+(`runs/top-mouth-capacity.rst`). What it found:
 
-Run top-15 (RTL 1687da3, flow of 3db3987, its global route stage of a344d82) is the first top with the bank's read port
-on the spine edge. Its die is 288.576 x 235.44 um (aspect 1.226), and after the clock tree it
-stood at -6.1 ps setup and +18.1 ps hold. On the global route the enqueue inputs into the skid
-buffers' per-queue counts (`head_takes_q`) fall to about -100 ps and no repair moves them
-(`runs/top-read-port.rst`). The 128 count registers are spread over the spine's whole height
-beside the queue rows that read them, 100 um from the channel mouth where the enqueue nets
-arrive. A first repair on the global route held the worst path at -98.7 ps for 50 minutes and was
-stopped. The second, bounded to 100 rounds, ended setup at -99.9 ps and then ran hold repair for
-more than 85 minutes without ending, because each hold buffer reroutes its nets. So top-15 has
-no global route database, and routing, the ECO stage, GDS and the top's sign-off run were not
-reached. Every top figure below names its run and stage.
+| Check | Figure on top-17 | Fix under way |
+|---|---|---|
+| slack | setup -12.8 ps at SS in three modes, two endpoints (an enqueue pin into a per-queue count); hold +0.1 ps | third ECO pass with a 15 ps margin (run top-18) |
+| clocks | 76 register clock pins over 60 ps of slew at TT, worst 149.4 ps | leaf buffers moved onto their registers in the tree stage (run top-19) |
+| ir | 2.55% on VDD and 2.79% on VSS at the banks' centres, limit 2% | M8/M9 mesh at 12.5 um instead of 25 (run top-19) |
+| electrical | 4 pins over the 320 ps slew limit at SS, worst 325.8 ps | none yet |
+
+The cause of the enqueue misses of runs top-8 to top-15 was the global router, not the RTL. With
+M4 to M7 held to 85% of their tracks it sent 28 of the 124 enqueue pin nets out of the west
+channel mouth round the south-west bank (57 fF, 343 ps each). At 95% every pin net keeps to the
+channel, and the worst path on the global route went from -100.0 ps after repair to -15.6 ps.
+No RTL change was needed for it.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained enqueue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,996 | bench `+test=workload`, CI dry run of 1687da3 |
-| Sustained dequeue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,939 | bench `+test=workload`, CI dry run of 1687da3 |
+| Sustained enqueue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,996 | bench `+test=workload`, CI dry run of 1687da3; top-17 sign-off bench |
+| Sustained dequeue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,939 | bench `+test=workload`, CI dry run of 1687da3; top-17 sign-off bench |
 | Dequeue latency, request to response | 11 cycles | 8 | every bench run, 1687da3 |
 | MBIST run, mode pin to done | 8,000 cycles | 2,619 | bench `+test=mbist`, 1687da3 |
 | Bank setup slack at SS, routed and extracted, all four modes | 0 | +5.8 ps | bank-5 sign-off, 3db3987 |
@@ -57,47 +56,46 @@ reached. Every top figure below names its run and stage.
 | Bank port registers from the mean clock arrival | 30 ps | 29.2 ps | bank-5 (flow report), 3db3987 |
 | Bank static IR drop, DRC, LVS, equivalence, crossings | as specified | passed | bank-5 sign-off, 3db3987 |
 | Bank mutants caught, all modules and control | 26 of 30, 14 of 20 | passed | bank-5 sign-off, 3db3987 |
-| Top setup WNS at SS after the clock tree (estimated wires) | 0 | -6.1 ps (enqueue inputs) | top-15, commit 3db3987 (RTL 1687da3) |
-| Top hold WNS at FF after the clock tree (estimated wires) | 0 | +18.1 ps | top-15, commit 3db3987 (RTL 1687da3) |
-| Top setup WNS at SS on the global route, after repair | 0 | -98.7 ps (enqueue inputs into head_takes), repair stopped and run again | top-15, commit 3db3987 (RTL 1687da3) |
-| Top setup WNS at SS, routed, extracted, after one ECO pass (func, flow report) | 0 | -37.9 ps (TNS -173.4 ps) | top-11b, f3485e5 |
-| Top hold WNS at FF, routed, extracted, after one ECO pass (func, flow report) | 0 | -3.1 ps | top-11b, f3485e5 |
-| Top router markers | 0 | 1 (M4 spacing at u_bank3's west edge) | top-11b, f3485e5 |
-| Top bank registers against the top's mean clock arrival | 50 ps early, 100 ps late | +6.8 ps at SS, -2.1 ps at FF | top-15 after the tree, commit 3db3987 (RTL 1687da3) |
-| Top static IR drop (the top's share) | 2.0% | 1.26% VDD, about 1.5% VSS | top-11b sign-off, 7442385 |
-| Top sign-off run, all checks | SIGNOFF PASS | SIGNOFF FAIL on top-11b; 24 checks pass after the fixes | top-11b sign-off, 7442385, checks run again at 077015e and c3a76fc |
+| Top setup slack at SS, routed and extracted, all four modes | 0 | -12.8 ps (func, capture, mbist; shift passes) | top-17 sign-off, 2ad4dbc |
+| Top hold slack at FF, routed and extracted, all four modes | 0 | +0.1 ps | top-17 sign-off, 2ad4dbc |
+| Top setup and hold in the flow's final report | 0 | -13.2 ps (TNS -25.6 ps), +5.0 ps | top-17 final, 2ad4dbc |
+| Top router markers | 0 | 0 | top-17, 2ad4dbc |
+| Top port registers from the mean clock arrival | 30 ps | 25.1 ps (flow report); the sign-off's skew items passed | top-17, 2ad4dbc |
+| Top clock slew at the registers, TT | 60 ps | 149.4 ps (76 of 4,644 pins over) | top-17 sign-off, 2ad4dbc |
+| Top static IR drop (the top's share) | 2.0% | 2.55% VDD, 2.79% VSS | top-17 sign-off, 2ad4dbc |
+| Top DRC, LVS, equivalence, gate-level simulation, crossings, mutants | as specified | passed | top-17 sign-off, 2ad4dbc |
+| Top sign-off run, all checks | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed | top-17 sign-off, 2ad4dbc |
 | Top scan chains through both levels' netlists | 11 chains shift | 11 of 11 pass | own check on top-15 after its tree with bank-5's final netlist, a344d82 |
 | Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | CI dry run of 1687da3 |
 | Lines and branches covered, all runs | 90% | 99.7%, 98.7% (558 points) | CI dry run of 1687da3 |
-| SLVT share of cells | 35% | 0.06% bank, 6.31% top | bank-5, 3db3987 (final); top-11b, f3485e5 (final) |
+| SLVT share of cells | 35% | 0.06% bank, 9.46% top | bank-5, 3db3987 (final); top-17, 2ad4dbc (final) |
 | Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.226, 11.88 um | top-15 floorplan, 3db3987 |
 | Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,819 | bank-5 synthesis, 3db3987 |
 | Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 36,265 | top-15 synthesis, commit 3db3987 (RTL 1687da3) |
 | Idle to full-load standard-cell power, banks | 15% | 0.31% | own check, bank-5 with the top's RTL, 3db3987 |
-| Idle to full-load standard-cell power, whole design | 15% | 11.77% (top alone 38.36%, which the own check also holds to 15% and fails) | own check on top-15 after its tree (placement wires) with bank-5, 7dc1f82 |
+| Idle to full-load standard-cell power, whole design | 15% | 11.98% (top alone 37.62%, which the own check also holds to 15% and fails) | own check on routed top-17 with bank-5, 2ad4dbc |
 
 What is closed: the specification and review table, both protocol models and the reference
 model, the full RTL of both levels, the testbench (twelve runs, all passing), the constraints of
-both levels in all four modes, the flow from RTL to GDS and views with a scripted two-pass ECO
-stage, and the bank partition, signed off. The project's own checks exist and were each seen to
-fail on a bad input: the four-state reset simulation, the Vt share, the scan shift simulation of
-either level, flat timing across both levels, the idle power ratio and the bank's port budgets
-against the top's paths. Coverage runs in CI. The top's mutant score meets both bars, and each
-surviving mutant was traced (`runs/top-gated.rst`). An RTL assertion now checks in every bench
-run that each bank's root gate is open whenever the bank has work.
+both levels in all four modes, the flow from RTL to GDS and views with a scripted multi-pass ECO
+stage, the bank partition, signed off, and the top level routed to GDS with its first full
+sign-off run. The project's own checks exist and were each seen to fail on a bad input: the
+four-state reset simulation, the Vt share, the scan shift simulation of either level, flat
+timing across both levels, the idle power ratio and the bank's port budgets against the top's
+paths. Coverage runs in CI. The top's mutant score meets both bars, and each surviving mutant
+was traced (`runs/top-gated.rst`). An RTL assertion checks in every bench run that each bank's
+root gate is open whenever the bank has work.
 
 The last CI dry run (commit 9dde385, fresh clone, empty HOME, beside a top-level flow run)
 ended 7 passed, 0 failed in 20 min 37 s.
 
-What is open is listed in `signoff/pending` with its figure: the top's timing with the queue-row
-gates (run top-15), its routing to GDS, its sign-off run and the own checks on it (idle power
-ratio, flat timing, scan shift of the final netlist, port budgets); the enqueue input paths,
-which need the skid buffers' count registers near the west channel mouth or a change of the
-enqueue pipeline; the top's own idle power (38.36% of its full load, while the whole design is
-at 11.77%); and the size of the top level, which is about twice its plan
-(`runs/first-synthesis.rst`). The locked limits give planned cell counts of 48,000 for the bank
-and 34,000 for the top, twice the specification's figures. They are kept as locked and the item
-is listed.
+What is open is listed in `signoff/pending` with its figure: the four sign-off misses of the
+table above; the own checks on top-17 that fail (flat timing across the hierarchy, the bank's
+port budgets against the top's paths, and the top's own idle power at 37.62% of its full load
+while the whole design is at 11.98%); and the size of the top level, which is about twice its
+plan (`runs/first-synthesis.rst`). The locked limits give planned cell counts of 48,000 for the
+bank and 34,000 for the top, twice the specification's figures. They are kept as locked and the
+item is listed.
 
 ## Layout of the repository
 
