@@ -134,18 +134,25 @@ Own checks on top-17
    * - Port budgets (235 s)
      - failed: 14 of the bank's groups miss, for example wq_pop needs 715.1 ps against 450 and
        core_rst_n arrives at 592.5 ps against 400
-   * - Flat timing, func mode (394 s)
+   * - Scan shift of the final netlists (1,446 s)
+     - passed: 11 of 11 chains, eight of them through the four banks' final netlists
+   * - Flat timing, all four modes at SS and FF (8 sessions, 730 s)
      - failed: setup at SS -47.5 ps (u_mbist_seq.reinit to enq2_ready), hold at FF -39.6 ps
-       (enq3_entry[13] into the skid rows), both counted from the chip's mean register
+       (enq3_entry[13] into the skid rows), hold at SS -50.8 ps, shift hold at FF -0.5 ps
 
 The flat timing check first stopped in every session on top-17 with ``unsupported object type
 Port``. Its list of drivers without parasitics now holds the 27 unread AHB-Lite input ports, and
 the check asked for their nets through ``get_nets -of_objects``, which takes no port. A port's
 net is now found by its name. That run stopped rather than passed, as a check must.
 
+Flat timing shows why its port paths fail. Its port delays count from the mean register of the
+whole chip, and the bank registers now arrive 72.5 ps before the top's at SS (432.8 against
+509.8 ps) and 50 ps before at FF. The tree stage balanced the banks' trunk on estimated wires,
+where the top registers' mean was 452 ps; on the routed wires it is 505 ps, while the trunk's
+delay buffers hardly changed. The sign-off command, which times the banks through their own
+timing views, passed hold at +0.1 ps. The trunk has to be balanced against routed latencies.
+
 What was not run
 ----------------
 
-The scan shift simulation of top-17's final netlist and the flat timing of the shift, capture
-and mbist modes had not ended when this record was written. Runs top-18 and top-19 had not
-reached their final stage.
+Runs top-18 and top-19 had not reached their final stage when this record was written.

@@ -65,7 +65,7 @@ No RTL change was needed for it.
 | Top static IR drop (the top's share) | 2.0% | 2.55% VDD, 2.79% VSS | top-17 sign-off, 2ad4dbc |
 | Top DRC, LVS, equivalence, gate-level simulation, crossings, mutants | as specified | passed | top-17 sign-off, 2ad4dbc |
 | Top sign-off run, all checks | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed | top-17 sign-off, 2ad4dbc |
-| Top scan chains through both levels' netlists | 11 chains shift | 11 of 11 pass | own check on top-15 after its tree with bank-5's final netlist, a344d82 |
+| Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-17 with bank-5, 45c966f |
 | Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | CI dry run of 1687da3 |
 | Lines and branches covered, all runs | 90% | 99.7%, 98.7% (558 points) | CI dry run of 1687da3 |
 | SLVT share of cells | 35% | 0.06% bank, 9.46% top | bank-5, 3db3987 (final); top-17, 2ad4dbc (final) |
@@ -90,7 +90,7 @@ The last CI dry run (commit 9dde385, fresh clone, empty HOME, beside a top-level
 ended 7 passed, 0 failed in 20 min 37 s.
 
 What is open is listed in `signoff/pending` with its figure: the four sign-off misses of the
-table above; the own checks on top-17 that fail (flat timing across the hierarchy, the bank's
+table above; the own checks on top-17 that fail (flat timing across the hierarchy, where the banks' registers now arrive 72.5 ps before the top's at SS, the bank's
 port budgets against the top's paths, and the top's own idle power at 37.62% of its full load
 while the whole design is at 11.98%); and the size of the top level, which is about twice its
 plan (`runs/first-synthesis.rst`). The locked limits give planned cell counts of 48,000 for the
