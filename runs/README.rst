@@ -230,3 +230,14 @@ without fill.
      - 0
      - 5,857 um2
      - top-mouth-capacity
+   * - top-18
+     - revati_qm
+     - 1687da3 (flow of 78c5af2, top-17's routed database)
+     - final, GDS (ECO stage again, three passes at a 15 ps margin); not signed off
+     - -139.0
+     - -4,219.7
+     - +5.2
+     - 0
+     - 0
+     -
+     - top-mouth-capacity

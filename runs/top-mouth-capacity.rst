@@ -78,8 +78,24 @@ repaired paths 47 and 18 ps worse. The final stage agrees with the last extracti
 setup at SS (TNS -25.6 ps, two endpoints) and +5.0 ps hold at FF, 67,521 cells with fill. Both
 endpoints are per-queue counts fed from ``enq3_queue[3]``. Their pin net reads 41 fF routed
 against 26 fF on the global route, and the count's decode ends in an AO221 that drives 16.6 fF
-of wire to the register 90 um north, 140 ps for those two cells. The ECO stage now runs a third
-pass at the top and repairs setup to 15 ps (run top-18, on top-17's routed database).
+of wire to the register 90 um north, 140 ps for those two cells.
+
+Run top-18 took top-17's routed database through the ECO stage again with three passes and a
+15 ps setup margin. It came out far worse:
+
+.. code-block:: text
+
+   pass 1: cells added, moved or resized: 1399, nets rerouted: 3247
+   pass 2 before  setup slow -203.0 fast 180.6  hold slow 10.9 fast 0.2  slew pins 15
+   pass 3 after   setup slow -139.0 fast 182.9  hold slow 10.6 fast 5.2  slew pins 15
+
+Its worst path runs from ``u_deq_ctrl.req_queue_q[4]`` through ``place14027``, a BUFx3 whose
+net joins 13 pins over 57 um of the spine and reads 52.8 fF routed, so the NAND2 behind it takes
+276.5 ps. The larger margin made the first pass touch 1,399 cells, and the incremental route of
+their 3,247 nets sent some of them round the crowded spine. Each pass repairs on the wires as
+they were and learns of such detours only from the next extraction. The top keeps two passes at
+5 ps, and top-17 stays the layout of record. The ECO stage needs to judge its repairs on the
+rerouted wires before it routes them in detail.
 
 Sign-off of top-17
 ------------------
@@ -155,4 +171,4 @@ timing views, passed hold at +0.1 ps. The trunk has to be balanced against route
 What was not run
 ----------------
 
-Runs top-18 and top-19 had not reached their final stage when this record was written.
+Run top-19 had not reached its final stage when this record was written, and top-18 was not given to the sign-off command.
