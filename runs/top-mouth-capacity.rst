@@ -94,7 +94,10 @@ net joins 13 pins over 57 um of the spine and reads 52.8 fF routed, so the NAND2
 276.5 ps. The larger margin made the first pass touch 1,399 cells, and the incremental route of
 their 3,247 nets sent some of them round the crowded spine. Each pass repairs on the wires as
 they were and learns of such detours only from the next extraction. The top keeps two passes at
-5 ps, and top-17 stays the layout of record. The ECO stage needs to judge its repairs on the
+5 ps, and top-17 stays the layout of record. A third pass at 5 ps, run by hand with the
+stage's script on top-17's ECO database, changed five cells and moved setup from -13.2 to
+-10.1 ps on its extraction, against +5.1 ps on its own estimate, and slew stayed over the limit
+on four pins. The ECO stage needs to judge its repairs on the
 rerouted wires before it routes them in detail.
 
 Sign-off of top-17

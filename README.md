@@ -86,8 +86,8 @@ paths. Coverage runs in CI. The top's mutant score meets both bars, and each sur
 was traced (`runs/top-gated.rst`). An RTL assertion checks in every bench run that each bank's
 root gate is open whenever the bank has work.
 
-The last CI dry run (commit 9dde385, fresh clone, empty HOME, beside a top-level flow run)
-ended 7 passed, 0 failed in 20 min 37 s.
+The last CI dry run (commit 1f1f10e, fresh clone, empty HOME, beside two top-level flow runs)
+ended 7 passed, 0 failed in 24 min 44 s.
 
 What is open is listed in `signoff/pending` with its figure: the four sign-off misses of the
 table above; the own checks on top-17 that fail (flat timing across the hierarchy, where the banks' registers now arrive 72.5 ps before the top's at SS, the bank's
