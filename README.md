@@ -34,7 +34,7 @@ equivalence, gate-level simulation, crossings and mutants among them
 
 | Check | Figure on top-17 | Fix under way |
 |---|---|---|
-| slack | setup -12.8 ps at SS in three modes, two endpoints (an enqueue pin into a per-queue count); hold +0.1 ps | none yet: a third ECO pass at a 15 ps margin ended at -139.0 ps (run top-18) |
+| slack | setup -12.8 ps at SS in three modes, two endpoints (an enqueue pin into a per-queue count); hold +0.1 ps | none yet: the ECO stage again with three passes at a 15 ps margin ended at -139.0 ps (run top-18), and a third pass at 5 ps, by hand, reached -10.1 ps |
 | clocks | 76 register clock pins over 60 ps of slew at TT, worst 149.4 ps | leaf buffers moved onto their registers in the tree stage (run top-19) |
 | ir | 2.55% on VDD and 2.79% on VSS at the banks' centres, limit 2% | M8/M9 mesh at 12.5 um instead of 25 (run top-19) |
 | electrical | 4 pins over the 320 ps slew limit at SS, worst 325.8 ps | none yet |
