@@ -97,7 +97,12 @@ they were and learns of such detours only from the next extraction. The top keep
 5 ps, and top-17 stays the layout of record. A third pass at 5 ps, run by hand with the
 stage's script on top-17's ECO database, changed five cells and moved setup from -13.2 to
 -10.1 ps on its extraction, against +5.1 ps on its own estimate, and slew stayed over the limit
-on four pins. The ECO stage needs to judge its repairs on the
+on four pins. The gap between estimate and extraction in that pass came from pin swaps, not
+from re-estimated wires: the touched nets kept their extracted networks, but a load pin swapped
+into a net has no node in that network, so the repair reads it with no wire delay. On the path
+into ``head_takes_q[121]`` one swap read 25.6 ps better on the estimate and 3.1 ps on the next
+extraction. With the setup repair resizing first and swapping pins only afterwards, the same pass
+reached -8.8 ps. That order has not been run on the first two passes and is not in the stage. The ECO stage needs to judge its repairs on the
 rerouted wires before it routes them in detail.
 
 Sign-off of top-17
