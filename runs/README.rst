@@ -241,3 +241,14 @@ without fill.
      - 0
      -
      - top-mouth-capacity
+   * - top-19
+     - revati_qm
+     - 1687da3 (flow of fa1924f from the power grid on; route gate -150 ps)
+     - final, GDS; sign-off run with --record
+     - +0.8
+     - 0
+     - +0.8
+     - 0
+     - 0
+     -
+     - top-mouth-capacity

@@ -180,3 +180,69 @@ What was not run
 ----------------
 
 Run top-19 had not reached its final stage when this record was written, and top-18 was not given to the sign-off command.
+
+Run top-19: mesh at 12.5 um and leaf buffers on their registers
+-----------------------------------------------------------------
+
+Run top-19 is top-17's placement flow from the power grid on, with the two fixes that the
+sign-off asked for: the M8/M9 mesh at 12.5 um (``PDN_MESH_PITCH``) and the tree stage moving a
+leaf buffer that lies more than 30 um from the centre of its registers onto them
+(``CTS_LEAF_REACH``, 39 buffers moved). It used the flow of commit fa1924f (two ECO passes at
+5 ps), with the route gate still at -150 ps; its global route passed the -30 ps gate of the
+current flow as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (SS setup, FF hold)
+     - top-17
+     - top-19
+   * - After the tree
+     - -6.1 ps, +18.1 ps
+     - -8.4 ps, +18.6 ps
+   * - Global route stage
+     - -15.6 ps, -1.1 ps
+     - -25.7 ps, +0.4 ps
+   * - Routed, first extraction
+     - -52.1 ps, -33.3 ps
+     - -91.3 ps, -10.2 ps
+   * - After ECO pass 1 (next extraction)
+     - -58.3 ps, +0.1 ps
+     - -1.3 ps, -1.1 ps
+   * - Final
+     - -13.2 ps, +5.0 ps
+     - +0.8 ps, +0.8 ps
+   * - Top registers' mean arrival at SS, routed
+     - 505.3 ps
+     - 491.7 ps
+   * - Router markers
+     - 0
+     - 0
+
+The first extraction of the routed top read worse than top-17's (-91.3 ps), but the ECO's first
+pass changed 532 cells instead of 884, and its next extraction agreed with its estimate to
+within a few picoseconds. The second pass ended at +0.8 ps setup at SS and +0.8 ps hold at FF,
+and the final report agrees. The top's registers now arrive at 491.7 ps at SS on the routed
+wires, against 505.3 ps on top-17, since no leaf net crosses the spine any more.
+
+Own checks on top-19 (from the run's own worktree, with bank-5 in each copy):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Vt share
+     - passed, SLVT 10.85%
+   * - Flat timing, all four modes (8 sessions, 493 s)
+     - failed: setup at SS passes at +6.2 ps; hold at FF -25.0 ps (enq3_entry[17] into the skid
+       rows, TNS -323.4 ps), hold at SS -9.3 ps, shift hold at FF -0.2 ps; the bank registers
+       arrive 45 ps before the top's at SS (72.5 ps on top-17)
+   * - Port budgets (2,472 pin checks)
+     - failed: 11 of the bank's groups miss (14 on top-17), wq_pop still needs 703.5 ps
+       against 450 and core_rst_n arrives at 507.7 ps against 400
+
+The flat timing summary names the register that its port delays count from, and on top-19 that
+is a bank SRAM's clock pin, whose arrival the summary prints as ``nan`` because it looks the pin
+up among the flops only. The timing itself uses the pin, and the check failed on other grounds,
+but the line is a fault of the check and is listed.
