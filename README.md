@@ -9,7 +9,7 @@ and a top level (`revati_qm`, two 128x64 page-table SRAMs), 34 macros in all.
 
 ![Routed top level](runs/top-route.png)
 
-The routed top level (run top-17): the four banks in a 2x2 array around the spine, which holds
+The routed top level (run top-19): the four banks in a 2x2 array around the spine, which holds
 every top-level cell and the two page-table macros, with the plain horizontal channel between
 the north and south pairs. The placement of run top-15 is in `runs/top-place.png` and the routed
 bank of run bank-5 in `runs/bank-route.png`.
@@ -25,19 +25,22 @@ chains and the idle power ratio (0.31%).
 RTL freeze is declared at commit 1687da3. The RTL and the bench have not changed since, and any
 later RTL change must name the report, review finding or failing test that calls for it.
 
-The top level is routed to GDS with the frozen RTL and has had its first full sign-off run with
-`--record`, but it is not signed off. Run top-17 (flow of commit 2ad4dbc, RTL of 1687da3, bank-5
-in each copy) routed without a marker and ended at -13.2 ps setup at SS and +5.0 ps hold at FF in
-the flow's final report. The sign-off command gave SIGNOFF FAIL with 23 checks passed, DRC, LVS,
-equivalence, gate-level simulation, crossings and mutants among them
-(`runs/top-mouth-capacity.rst`). What it found:
+The top level is routed to GDS with the frozen RTL and has had full sign-off runs with
+`--record`, but it is not signed off. Run top-19 (flow of commit fa1924f from the power grid on,
+RTL of 1687da3, bank-5 in each copy) routed without a marker and ended at +0.8 ps setup at SS and
++0.8 ps hold at FF in the flow's final report. Its sign-off run was still in DRC and mutants when
+this was written. What it had found (`runs/top-mouth-capacity.rst`):
 
-| Check | Figure on top-17 | Fix under way |
-|---|---|---|
-| slack | setup -12.8 ps at SS in three modes, two endpoints (an enqueue pin into a per-queue count); hold +0.1 ps | none yet: the ECO stage again with three passes at a 15 ps margin ended at -139.0 ps (run top-18), and a third pass at 5 ps, by hand, reached -10.1 ps |
-| clocks | 76 register clock pins over 60 ps of slew at TT, worst 149.4 ps | leaf buffers moved onto their registers in the tree stage (run top-19) |
-| ir | 2.55% on VDD and 2.79% on VSS at the banks' centres, limit 2% | M8/M9 mesh at 12.5 um instead of 25 (run top-19) |
-| electrical | 4 pins over the 320 ps slew limit at SS, worst 325.8 ps | none yet |
+| Check | Figure on top-19 | On top-17 | Fix |
+|---|---|---|---|
+| slack | setup -2.3 ps at SS (two endpoints, an enqueue pin into a per-queue count), hold -1.1 ps at FF (one endpoint) | setup -12.8 ps, hold +0.1 ps | none yet: the ECO's estimates read better than the next extraction, partly because of pin swaps |
+| clocks | 2 register clock pins over 60 ps of slew at TT, worst 86.5 ps | 76 pins, worst 149.4 ps | leaf buffers moved onto their registers in the tree stage (in top-19) |
+| ir | passed, 0.91% on VDD and 0.99% on VSS | 2.55% and 2.79%, limit 2% | M8/M9 mesh at 12.5 um instead of 25 (in top-19) |
+| electrical | 6 pins over the 320 ps slew limit at SS, worst 325.0 ps | 4 pins, worst 325.8 ps | none yet |
+
+Equivalence, LVS, gate-level simulation, crossings, routing, the RTL comparison, the bench and
+coverage passed on top-19. On top-17 the sign-off command gave SIGNOFF FAIL with 23 checks
+passed, DRC and mutants among them.
 
 The cause of the enqueue misses of runs top-8 to top-15 was the global router, not the RTL. With
 M4 to M7 held to 85% of their tracks it sent 28 of the 124 enqueue pin nets out of the west
@@ -56,19 +59,20 @@ No RTL change was needed for it.
 | Bank port registers from the mean clock arrival | 30 ps | 29.2 ps | bank-5 (flow report), 3db3987 |
 | Bank static IR drop, DRC, LVS, equivalence, crossings | as specified | passed | bank-5 sign-off, 3db3987 |
 | Bank mutants caught, all modules and control | 26 of 30, 14 of 20 | passed | bank-5 sign-off, 3db3987 |
-| Top setup slack at SS, routed and extracted, all four modes | 0 | -12.8 ps (func, capture, mbist; shift passes) | top-17 sign-off, 2ad4dbc |
-| Top hold slack at FF, routed and extracted, all four modes | 0 | +0.1 ps | top-17 sign-off, 2ad4dbc |
-| Top setup and hold in the flow's final report | 0 | -13.2 ps (TNS -25.6 ps), +5.0 ps | top-17 final, 2ad4dbc |
-| Top router markers | 0 | 0 | top-17, 2ad4dbc |
-| Top port registers from the mean clock arrival | 30 ps | 25.1 ps (flow report); the sign-off's skew items passed | top-17, 2ad4dbc |
-| Top clock slew at the registers, TT | 60 ps | 149.4 ps (76 of 4,644 pins over) | top-17 sign-off, 2ad4dbc |
-| Top static IR drop (the top's share) | 2.0% | 2.55% VDD, 2.79% VSS | top-17 sign-off, 2ad4dbc |
-| Top DRC, LVS, equivalence, gate-level simulation, crossings, mutants | as specified | passed | top-17 sign-off, 2ad4dbc |
-| Top sign-off run, all checks | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed | top-17 sign-off, 2ad4dbc |
-| Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-17 with bank-5, 45c966f |
+| Top setup slack at SS, routed and extracted, all four modes | 0 | -2.3 ps (func, capture, mbist; shift passes) | top-19 sign-off, fa1924f |
+| Top hold slack at FF, routed and extracted, all four modes | 0 | -1.1 ps (one endpoint) | top-19 sign-off, fa1924f |
+| Top setup and hold in the flow's final report | 0 | +0.8 ps, +0.8 ps | top-19 final, fa1924f |
+| Top router markers | 0 | 0 | top-19, fa1924f |
+| Top port registers from the mean clock arrival | 30 ps | 18.4 ps (flow report); the sign-off's skew items passed | top-19, fa1924f |
+| Top clock slew at the registers, TT | 60 ps | 86.5 ps (2 of 4,644 pins over) | top-19 sign-off, fa1924f |
+| Top static IR drop (the top's share) | 2.0% | 0.91% VDD, 0.99% VSS | top-19 sign-off, fa1924f |
+| Top LVS, equivalence, gate-level simulation, crossings | as specified | passed | top-19 sign-off, fa1924f |
+| Top DRC and mutants | as specified | passed | top-17 sign-off, 2ad4dbc |
+| Top sign-off run, all checks | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed | top-17 sign-off, 2ad4dbc; top-19's run under way |
+| Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-17 and on top-19 with bank-5 |
 | Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | CI dry run of 1687da3 |
 | Lines and branches covered, all runs | 90% | 99.7%, 98.7% (558 points) | CI dry run of 1687da3 |
-| SLVT share of cells | 35% | 0.06% bank, 9.46% top | bank-5, 3db3987 (final); top-17, 2ad4dbc (final) |
+| SLVT share of cells | 35% | 0.06% bank, 10.85% top | bank-5, 3db3987 (final); top-19, fa1924f (final) |
 | Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.226, 11.88 um | top-15 floorplan, 3db3987 |
 | Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,819 | bank-5 synthesis, 3db3987 |
 | Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 36,265 | top-15 synthesis, commit 3db3987 (RTL 1687da3) |
@@ -89,8 +93,8 @@ root gate is open whenever the bank has work.
 The last CI dry run (commit 1f1f10e, fresh clone, empty HOME, beside two top-level flow runs)
 ended 7 passed, 0 failed in 24 min 44 s.
 
-What is open is listed in `signoff/pending` with its figure: the four sign-off misses of the
-table above; the own checks on top-17 that fail (flat timing across the hierarchy, where the banks' registers now arrive 72.5 ps before the top's at SS, the bank's
+What is open is listed in `signoff/pending` with its figure: the sign-off misses of the
+table above; the own checks that fail (flat timing across the hierarchy, where the banks' registers arrive 45 ps before the top's at SS on top-19, the bank's
 port budgets against the top's paths, and the top's own idle power at 37.62% of its full load
 while the whole design is at 11.98%); and the size of the top level, which is about twice its
 plan (`runs/first-synthesis.rst`). The locked limits give planned cell counts of 48,000 for the
