@@ -93,13 +93,13 @@ root gate is open whenever the bank has work.
 The last CI dry run (commit 1f1f10e, fresh clone, empty HOME, beside two top-level flow runs)
 ended 7 passed, 0 failed in 24 min 44 s.
 
-What is open is listed in `signoff/pending` with its figure: the sign-off misses of the
-table above; the own checks that fail (flat timing across the hierarchy, where the banks' registers arrive 45 ps before the top's at SS on top-19, the bank's
-port budgets against the top's paths, and the top's own idle power at 37.62% of its full load
-while the whole design is at 11.98%); and the size of the top level, which is about twice its
-plan (`runs/first-synthesis.rst`). The locked limits give planned cell counts of 48,000 for the
-bank and 34,000 for the top, twice the specification's figures. They are kept as locked and the
-item is listed.
+What is open is listed in `signoff/pending` with its figure: the sign-off misses of the table
+above; the own checks that fail (flat timing across the hierarchy, where the banks' registers
+arrive 45 ps before the top's at SS on top-19, the bank's port budgets against the top's paths,
+and the top's own idle power at 37.62% of its full load while the whole design is at 11.98%);
+and the size of the top level, which is about twice its plan (`runs/first-synthesis.rst`). The
+locked limits give planned cell counts of 48,000 for the bank and 34,000 for the top, twice the
+specification's figures. They are kept as locked and the item is listed.
 
 ## Layout of the repository
 
