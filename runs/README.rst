@@ -244,11 +244,11 @@ without fill.
    * - top-19
      - revati_qm
      - 1687da3 (flow of fa1924f from the power grid on; route gate -150 ps)
-     - final, GDS; sign-off run with --record
+     - final, GDS; sign-off run with --record (SIGNOFF FAIL, 23 checks passed)
      - +0.8
      - 0
      - +0.8
      - 0
      - 0
-     -
+     - 5,846 um2
      - top-mouth-capacity

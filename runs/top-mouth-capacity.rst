@@ -246,3 +246,34 @@ The flat timing summary names the register that its port delays count from, and 
 is a bank SRAM's clock pin, whose arrival the summary prints as ``nan`` because it looks the pin
 up among the flops only. The timing itself uses the pin, and the check failed on other grounds,
 but the line is a fault of the check and is listed.
+
+The sign-off command ran every check on top-19 with ``--record`` from the run's own worktree
+(-j 8, 47 minutes):
+
+.. code-block:: text
+
+   OPEN  electrical   21 of 25 items passed
+           fail slew/func/SS: 6 pins over; worst output328/Y 0.325 ns (at most 0.32), _35550_/Y 0.3239 ns (at most 0.32)
+   OPEN  slack        65 of 72 items passed
+           fail setup/func/SS: -0.002298 ns (at least 0), enq1_queue[0] to u_enq_sched.u_skid.head_takes_q[106]$_SDFFE_PN0P_/D; 2 of 10233 endpoints miss
+           fail hold/func/FF: -0.001133 ns (at least 0), enq3_entry[17] to u_enq_sched.u_skid.spare_entry_q[89]$_DFFE_PP_/D; 1 of 10228 endpoints miss
+   OPEN  clocks       28 of 32 items passed
+           fail slew/func/TT: 86.49 ps (at most 60), u_enq_sched.g_queue[4].pos_q[7]$_SDFFE_PN0P_/CLK; 2 of 4644 pins over
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  levels       0 of 1 items passed
+           fail qm_bank: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL revati_qm (not signed off): 23 passed; failed: ir, levels; open: slack, clocks, electrical
+
+The worktree's build folder held no record of the bank's own sign-off run, so the levels check
+failed and the power and IR checks took each bank at what its Liberty view states, which is
+nothing. The IR check therefore read 0.91% on VDD and 0.99% on VSS for 21.1 mW in all, against
+175 mW with the banks on top-17, and its figure says nothing about the mesh. The ``power_mw``
+that this run wrote into ``runs/signoff.csv`` (21.06) leaves the banks out for the same reason.
+The IR failure itself was the pending row that top-17 had left, with nothing under it in this
+run. The power and IR checks are being run again with the bank's sign-off record in place.
+
+Own checks on top-19 also include the scan shift of both final netlists (11 of 11 chains,
+933 s) and the idle power ratio (2,220 s), which failed as on top-17: whole design 11.98%
+(39.05 mW load, 4.68 mW idle), top alone 37.60% (12.22 and 4.60 mW).
