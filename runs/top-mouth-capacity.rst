@@ -248,7 +248,7 @@ up among the flops only. The timing itself uses the pin, and the check failed on
 but the line is a fault of the check and is listed.
 
 The sign-off command ran every check on top-19 with ``--record`` from the run's own worktree
-(-j 8, 47 minutes):
+(-j 8, 51 minutes):
 
 .. code-block:: text
 
@@ -272,7 +272,21 @@ nothing. The IR check therefore read 0.91% on VDD and 0.99% on VSS for 21.1 mW i
 175 mW with the banks on top-17, and its figure says nothing about the mesh. The ``power_mw``
 that this run wrote into ``runs/signoff.csv`` (21.06) leaves the banks out for the same reason.
 The IR failure itself was the pending row that top-17 had left, with nothing under it in this
-run. The power and IR checks are being run again with the bank's sign-off record in place.
+run. With the bank's sign-off record linked into the worktree, the power, IR and levels checks were
+run again on top-19 (``--only power,ir,levels``, 7 minutes):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed
+           note: each qm_bank counts with the 38.46 mW of its own run
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD over its 23 pin shapes on M9; VSS over its 23 pin shapes on M9
+   PASS  levels       1 of 1 items passed
+   figures: power_mw=174.9
+
+The drop is 12.2 mV (1.74%) on VDD and 12.9 mV (1.85%) on VSS for 175 mW, against 17.8 and
+19.5 mV on top-17's 25 um mesh. So the mesh at 12.5 um meets the top's 2%, though with less
+margin than the quartered spans promised: the remaining drop is not all in the mesh spans.
 
 Own checks on top-19 also include the scan shift of both final netlists (11 of 11 chains,
 933 s) and the idle power ratio (2,220 s), which failed as on top-17: whole design 11.98%
