@@ -31,7 +31,7 @@ RTL of 1687da3, bank-5 in each copy) routed without a marker and ended at +0.8 p
 +0.8 ps hold at FF in the flow's final report. Its sign-off run gave SIGNOFF FAIL with 23 checks
 passed, DRC and mutants among them. What it had found (`runs/top-mouth-capacity.rst`):
 
-| Check | Figure on top-19 | On top-17 | Fix |
+| Check | Figure on top-19 (sign-off, fa1924f) | On top-17 (sign-off, 2ad4dbc) | Fix |
 |---|---|---|---|
 | slack | setup -2.3 ps at SS (two endpoints, an enqueue pin into a per-queue count), hold -1.1 ps at FF (one endpoint) | setup -12.8 ps, hold +0.1 ps | none yet: the ECO's estimates read better than the next extraction, partly because of pin swaps |
 | clocks | 2 register clock pins over 60 ps of slew at TT, worst 86.5 ps | 76 pins, worst 149.4 ps | leaf buffers moved onto their registers in the tree stage (in top-19) |
@@ -72,7 +72,7 @@ No RTL change was needed for it.
 | Top LVS, equivalence, gate-level simulation, crossings | as specified | passed | top-19 sign-off, fa1924f |
 | Top DRC and mutants | as specified | passed | top-19 sign-off, fa1924f (and top-17) |
 | Top sign-off run, all checks | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed | top-19 sign-off, fa1924f (top-17: the same count) |
-| Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-17 and on top-19 with bank-5 |
+| Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-17 (2ad4dbc) and on top-19 (fa1924f) with bank-5 |
 | Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | CI dry run of 1687da3 |
 | Lines and branches covered, all runs | 90% | 99.7%, 98.7% (558 points) | CI dry run of 1687da3 |
 | SLVT share of cells | 35% | 0.06% bank, 10.85% top | bank-5, 3db3987 (final); top-19, fa1924f (final) |
