@@ -224,11 +224,11 @@ foreach level [concat top $banks] {
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock label
   set pin $::clock_arrival::chosen($key)
-  set name [get_full_name [$pin instance]]
-  set arrival nan
-  if {[dict exists $registers [owner $name],$clock $name]} {
-    set arrival [dict get $registers [owner $name],$clock $name]
+  # the reference can be a macro's clock pin, which the register figures leave out
+  if {![dict exists $latencies $clock $pin]} {
+    error "reference pin [get_full_name $pin] has no latency on $clock"
   }
+  set arrival [sta::time_sta_ui [lindex [dict values [dict get $latencies $clock $pin]] 0]]
   puts $summary [format "reference %s %s %s" $clock $label $arrival]
 }
 
