@@ -22,9 +22,9 @@ ODBPY    := openroad -no_init -no_splash -threads $(NUM_CORES) -python -exit
 $(shell mkdir -p $(OUT)/logs $(OUT)/reports)
 
 export LEVEL FLOW_BUILD NUM_CORES PLATFORM_DIR OUT
-export $(filter SYNTH_% FLOOR_% PDN_% PLACE_% SCAN_% CTS_% ROUTE_% ECO_% TOP_%,$(.VARIABLES))
+export $(filter SYNTH_% FLOOR_% PDN_% PLACE_% SCAN_% CTS_% ROUTE_% ECO_% CLOSE_% TOP_%,$(.VARIABLES))
 
-.PHONY: synth floorplan pdn gpl scan place cts grt route eco final gds abstract floorplan-lef \
+.PHONY: synth floorplan pdn gpl scan place cts grt route eco close final gds abstract floorplan-lef \
         image check check-gpl clean-level FORCE
 .DELETE_ON_ERROR:
 
@@ -38,6 +38,7 @@ cts:       $(OUT)/cts.odb
 grt:       $(OUT)/grt.odb
 route:     $(OUT)/route.odb
 eco:       $(OUT)/eco.odb
+close:     $(OUT)/close.odb
 final:     $(OUT)/final.odb
 gds:       $(OUT)/final.gds
 abstract:  $(VIEWS)
@@ -76,10 +77,13 @@ $(eval $(call stamp_rule,cts,CTS_% PLACE_% FLOOR_MAX_LAYER,$(OUT)/place.odb $(TI
 $(eval $(call stamp_rule,grt,ROUTE_% CTS_% PLACE_% FLOOR_MAX_LAYER,$(OUT)/cts.odb $(TIMING_SDC) $(SCRIPTS)/grt.tcl $(SCRIPTS)/grt_capacity.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
 $(eval $(call stamp_rule,route,ROUTE_% FLOOR_MAX_LAYER,$(OUT)/grt.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/platform.tcl))
 $(eval $(call stamp_rule,eco,ECO_% ROUTE_% PLACE_% CTS_% FLOOR_MAX_LAYER,$(OUT)/route.odb $(TIMING_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_capacity.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
-$(eval $(call stamp_rule,final,ROUTE_% PLACE_% CTS_%,$(OUT)/eco.odb $(TIMING_SDC) $(SCRIPTS)/final.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
+# A level with CLOSE_STAGE = 1 takes a closing ECO on the repaired database before the final stage.
+FINAL_IN := $(if $(filter 1,$(CLOSE_STAGE)),close.odb,eco.odb)
+$(eval $(call stamp_rule,close,CLOSE_% ROUTE_END_ITER PLACE_VT PLACE_MAX_DISPLACEMENT FLOOR_MAX_LAYER,$(OUT)/eco.odb $(TIMING_SDC) $(SCRIPTS)/close.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/grt_capacity.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
+$(eval $(call stamp_rule,final,ROUTE_% PLACE_% CTS_%,$(OUT)/$(FINAL_IN) $(TIMING_SDC) $(SCRIPTS)/final.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
 
 # a partition's make runs without this level's settings in its environment
-SUBMAKE = env $(foreach v,$(filter SYNTH_% FLOOR_% PDN_% PLACE_% SCAN_% CTS_% ROUTE_% ECO_% TOP_%,$(.VARIABLES)),-u $(v)) \
+SUBMAKE = env $(foreach v,$(filter SYNTH_% FLOOR_% PDN_% PLACE_% SCAN_% CTS_% ROUTE_% ECO_% CLOSE_% TOP_%,$(.VARIABLES)),-u $(v)) \
           $(MAKE) -f flow/flow.mk MAKEOVERRIDES= LEVEL=$(TOP_BANK_MASTER) FLOW_BUILD=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
 # The top links its netlist against the bank's floorplan abstract, which
@@ -171,9 +175,19 @@ $(OUT)/eco.odb: $(OUT)/eco.stamp
 	done
 	@cat $(OUT)/reports/eco_summary.txt
 
+# closing ECO in two steps, clock leaves and slew, then timing, each on a fresh extraction
+$(OUT)/close.odb: $(OUT)/close.stamp
+	CLOSE_STEP=clock CLOSE_IN=eco.odb CLOSE_SPEF=eco.spef CLOSE_OUT=close_clock.odb \
+	  $(OPENROAD) -log $(OUT)/logs/close_clock.log $(SCRIPTS)/close.tcl >/dev/null
+	EXTRACT_IN=close_clock.odb EXTRACT_SPEF=close_clock.spef \
+	  $(OPENROAD) -log $(OUT)/logs/extract_close.log $(SCRIPTS)/extract.tcl >/dev/null
+	CLOSE_STEP=timing CLOSE_IN=close_clock.odb CLOSE_SPEF=close_clock.spef CLOSE_OUT=close.odb \
+	  $(OPENROAD) -log $(OUT)/logs/close_timing.log $(SCRIPTS)/close.tcl >/dev/null
+	@cat $(OUT)/reports/close_summary.txt
+
 # filler, extraction, netlist and final timing
 $(OUT)/final.odb: $(OUT)/final.stamp
-	$(OPENROAD) -log $(OUT)/logs/final.log $(SCRIPTS)/final.tcl >/dev/null
+	FINAL_IN=$(FINAL_IN) $(OPENROAD) -log $(OUT)/logs/final.log $(SCRIPTS)/final.tcl >/dev/null
 	@cat $(OUT)/reports/final_summary.txt
 
 # layout streamed with the platform's layer map

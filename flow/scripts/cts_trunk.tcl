@@ -152,8 +152,11 @@ proc trunk_balance {} {
 
   estimate_parasitics -placement
   set latencies [bank_latencies $::env(CTS_BANK_REPORT)]
-  set offset [lindex [dict get [bank_offsets $bank_pins $latencies] slow] 2]
-  puts [format "bank registers against the top mean at the slow corner: %+.1f ps" [expr {-$offset}]]
+  # The bank registers are set CTS_TRUNK_OFFSET ps after the top mean on estimated wires, because
+  # the routed top tree grows more than the trunk and the banks do
+  set lag [env_or CTS_TRUNK_OFFSET 0]
+  set offset [expr {[lindex [dict get [bank_offsets $bank_pins $latencies] slow] 2] + $lag}]
+  puts [format "bank registers against the top mean at the slow corner: %+.1f ps, target %+.1f ps" [expr {$lag - $offset}] $lag]
   set delays 0
   set step 0.0
   while {$delays < $::env(CTS_MAX_DELAYS)} {
@@ -172,9 +175,9 @@ proc trunk_balance {} {
     }
     estimate_parasitics -placement
     set previous $offset
-    set offset [lindex [dict get [bank_offsets $bank_pins $latencies] slow] 2]
+    set offset [expr {[lindex [dict get [bank_offsets $bank_pins $latencies] slow] 2] + $lag}]
     set step [expr {abs($offset - $previous) / $count}]
-    puts [format "delay buffer %d: bank registers against the top mean %+.1f ps" $delays [expr {-$offset}]]
+    puts [format "delay buffer %d: bank registers against the top mean %+.1f ps" $delays [expr {$lag - $offset}]]
     if {$previous * $offset < 0} {
       break
     }

@@ -3,7 +3,7 @@
 source flow/scripts/platform.tcl
 set out $::env(OUT)
 set_thread_count $::env(NUM_CORES)
-read_db $out/eco.odb
+read_db $out/$::env(FINAL_IN)
 read_repair_corners $::env(PLACE_VT) $::env(SYNTH_MACROS) [env_or TOP_BLOCK_LIBS ""]
 set ::clock_tree_built 1
 read_sdc $::env(PLACE_SDC)

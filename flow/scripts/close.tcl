@@ -1,0 +1,362 @@
+# Closing ECO on the routed database, after the repair passes. The repairs there judge their own
+# changes on estimated wires, and a few pins stay over their limits on the fresh extraction (run
+# top-19: 6 drivers over the slew limit, 2 register clock pins over the clock slew limit at TT, and
+# setup and hold within 1 ps of zero). Here every decision reads extracted wires, and the work
+# comes in two steps, each routed and extracted before the next reads it (CLOSE_STEP): the clock
+# leaves and the slew limit first, since they move clock arrivals and delays, then timing.
+
+source flow/scripts/platform.tcl
+set out $::env(OUT)
+set_thread_count $::env(NUM_CORES)
+set step $::env(CLOSE_STEP)
+read_db $out/$::env(CLOSE_IN)
+
+read_repair_corners $::env(PLACE_VT) $::env(SYNTH_MACROS) [env_or TOP_BLOCK_LIBS ""]
+set ::clock_tree_built 1
+read_sdc $::env(PLACE_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-$::env(FLOOR_MAX_LAYER) -clock M4-$::env(FLOOR_MAX_LAYER)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* DHL* DLL*}
+source flow/scripts/report.tcl
+read_spef -corner slow $out/$::env(CLOSE_SPEF)
+read_spef -corner fast $out/$::env(CLOSE_SPEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set setup_margin $::env(CLOSE_SETUP_MARGIN)
+set hold_margin $::env(CLOSE_HOLD_MARGIN)
+
+# Limits with their margins. The library's 320 ps slew limit is tightened, since the routes of
+# resized cells change a little. Pins of the banks and ports have no limit of their own and are
+# passed over.
+set_max_transition $::env(CLOSE_SLEW_LIMIT) [current_design]
+
+proc slew_violators {} {
+  global out
+  set file $out/reports/close_slew.rpt
+  report_check_types -max_slew -violators -corner slow > $file
+  set fh [open $file]
+  set pins {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} [read $fh]] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [$pin is_top_level_port] || [sta::is_clock $pin]} {
+      continue
+    }
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  close $fh
+  return $pins
+}
+
+# Register clock pins over the clock slew limit. The specification's 60 ps holds at TT, and clock
+# pins read about 1.1 times their TT slew at SS (94.7 against 86.5 ps on run top-19's worst), so the
+# stage judges them at SS against CLOSE_CLOCK_SLEW_LIMIT.
+proc clock_violators {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::env(CLOSE_CLOCK_SLEW_LIMIT)} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# The instance that drives a pin's net, with the net
+proc driver_of {pin} {
+  set net [$pin net]
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    return [list [sta::sta_to_db_inst [$driver instance]] $net]
+  }
+  return {}
+}
+
+proc output_iterm {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+proc input_iterm {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      return $term
+    }
+  }
+  return ""
+}
+
+proc worst_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Larger cells of the same function and threshold voltage, smallest first (BUFx2 to BUFx3 and up)
+proc larger_cells {inst} {
+  set master [$inst getMaster]
+  if {![regexp {^(.+?)x([0-9p]+)(f?)_ASAP7_75t_([A-Z]+)$} [$master getName] -> function drive fixed vt]} {
+    return {}
+  }
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${function}x(\[0-9\]+)f?_ASAP7_75t_${vt}\$" $name]} {
+        continue
+      }
+      set other_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
+      if {$other_area > $area} {
+        dict set found $name $other_area
+      }
+    }
+  }
+  set names {}
+  foreach entry [lsort -real -index 1 [lmap {name area} $found {list $name $area}]] {
+    lappend names [lindex $entry 0]
+  }
+  return $names
+}
+
+set before_cells {}
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+proc corner_slack {} {
+  set slack {}
+  foreach corner {slow fast} {
+    lappend slack [lindex [scene_slack $corner max] 0] [lindex [scene_slack $corner min] 0]
+  }
+  return $slack
+}
+
+set fh [open $out/reports/close_summary.txt [expr {$step eq "clock" ? "w" : "a"}]]
+lassign [corner_slack] slow_setup slow_hold fast_setup fast_hold
+set clock_pins [clock_violators]
+set data_pins [slew_violators]
+puts $fh [format "$step before  setup slow %.1f fast %.1f  hold slow %.1f fast %.1f  cell pins over %s ps %d, clock pins over %s ps %d" \
+            $slow_setup $fast_setup $slow_hold $fast_hold $::env(CLOSE_SLEW_LIMIT) [llength $data_pins] \
+            $::env(CLOSE_CLOCK_SLEW_LIMIT) [llength $clock_pins]]
+
+source flow/scripts/grt_capacity.tcl
+global_route -start_incremental
+
+if {$step eq "clock"} {
+  # Clock pins over the limit. Where a leaf buffer's registers lie in groups apart (top-19: one
+  # queue row's buffer drove eight registers 19 um away and two more 98 um away), the registers
+  # over the limit get a buffer of their own beside them, fed from the leaf buffer's input, so that
+  # they keep the tree's depth. A leaf whose registers are all over the limit moves onto them.
+  set leaves {}
+  foreach pin $clock_pins {
+    lassign [driver_of $pin] inst net
+    if {$inst eq "" || ![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      puts $fh "clock pin [get_full_name $pin] is not on a leaf buffer, left"
+      continue
+    }
+    dict lappend leaves [$inst getName] [sta::sta_to_db_pin $pin]
+  }
+  set split 0
+  set moved 0
+  dict for {name far} $leaves {
+    set leaf [$block findInst $name]
+    set sinks 0
+    foreach term [[[output_iterm $leaf] getNet] getITerms] {
+      if {[$term isInputSignal]} {
+        incr sinks
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach term $far {
+      lassign [[$term getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    if {[llength $far] == $sinks} {
+      $leaf setLocation $x $y
+      puts $fh "clock leaf $name: all $sinks registers over the limit, moved onto them"
+      incr moved
+      continue
+    }
+    set sibling [odb::dbInst_create $block [$leaf getMaster] clkbuf_far_$split]
+    set net [odb::dbNet_create $block clknet_far_$split]
+    $net setSigType CLOCK
+    foreach term $far {
+      $term disconnect
+      $term connect $net
+    }
+    [input_iterm $sibling] connect [[input_iterm $leaf] getNet]
+    [output_iterm $sibling] connect $net
+    $sibling setLocation $x $y
+    $sibling setPlacementStatus PLACED
+    puts $fh "clock leaf $name: [llength $far] of $sinks registers moved to clkbuf_far_$split"
+    incr split
+  }
+
+  # Drivers of pins over the slew limit at SS take the next larger cell that brings their net under it.
+  # The extracted network of the net stays annotated, so each trial reads the routed wire.
+  set resized 0
+  set drivers {}
+  foreach pin $data_pins {
+    lassign [driver_of $pin] inst net
+    if {$inst ne ""} {
+      dict set drivers [$inst getName] [list $inst $net]
+    }
+  }
+  dict for {name driver} $drivers {
+    lassign $driver inst net
+    set original [[$inst getMaster] getName]
+    foreach larger [larger_cells $inst] {
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      if {[worst_slew $net] <= $::env(CLOSE_SLEW_LIMIT)} {
+        break
+      }
+    }
+    puts $fh [format "slew: %s %s -> %s, %.1f ps" $name $original [[$inst getMaster] getName] [worst_slew $net]]
+    incr resized
+  }
+
+  puts $fh "clock: leaves split $split, moved $moved; slew drivers resized $resized"
+} else {
+  # Setup by sizing only: a pin swap leaves its new pin without a node in the extracted network, so
+  # the repair reads that pin without its wire
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap,sizeup -skip_last_gasp
+
+  # Endpoints still short of the margin take a later clock, where their registers' own paths and
+  # their hold leave room: a buffer on the register's clock pin, beside it.
+  set skewed 0
+  set endpoints {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                      -group_path_count 100 -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [$path_end pin]]
+  }
+  puts $fh "timing: [llength $endpoints] endpoints under the margin after sizing"
+  # each endpoint's paths are found again, since every inserted buffer changes the timing graph
+  foreach endpoint $endpoints {
+    set data [sta::find_pin $endpoint]
+    set path_end [lindex [find_timing_paths -to $data -path_delay max -corner slow -group_path_count 1] 0]
+    if {$path_end eq "" || [sta::time_sta_ui [$path_end slack]] >= $setup_margin} {
+      continue
+    }
+    set inst [$data instance]
+    set register [get_full_name $inst]
+    set clock [sta::find_pin $register/CLK]
+    if {$clock eq "NULL"} {
+      continue
+    }
+    set need [expr {$setup_margin - [sta::time_sta_ui [$path_end slack]]}]
+    set launch [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    foreach path [find_timing_paths -from $clock -path_delay max -corner slow -group_path_count 1] {
+      set launch [sta::time_sta_ui [$path slack]]
+    }
+    set hold 1e6
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -to $data -path_delay min -corner $corner -group_path_count 1] {
+        set hold [expr {min($hold, [sta::time_sta_ui [$path slack]])}]
+      }
+    }
+    set odb_inst [sta::sta_to_db_inst $inst]
+    lassign [$odb_inst getLocation] x y
+    if {$launch - $need < $setup_margin || $hold - $need < $hold_margin} {
+      puts $fh [format "skew: %s needs %.1f ps, its own paths have %.1f ps and its hold %.1f ps, left" $register $need $launch $hold]
+      continue
+    }
+    insert_buffer -buffer_cell $::env(CLOSE_SKEW_CELL) -load_pins [list $clock] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name skew_$skewed -net_name clknet_skew_$skewed
+    puts $fh [format "skew: %s needs %.1f ps (own paths %.1f ps, hold %.1f ps), clock buffer skew_%d" \
+                $register $need $launch $hold $skewed]
+    incr skewed
+  }
+
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+  puts $fh "timing: clock buffers for skew $skewed"
+}
+
+# Old cells stay put while the new and resized ones are legalised.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before_cells $name] 2] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set legalise_args {}
+if {[env_or PLACE_MAX_DISPLACEMENT ""] ne ""} {
+  lappend legalise_args -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+}
+detailed_placement {*}$legalise_args
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
+    incr changed
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $fh "$step: cells added, moved or resized: $changed, nets rerouted: [dict size $touched]"
+
+global_route -end_incremental -congestion_report_file $out/reports/close_congestion_$step.rpt
+file delete -force $out/reports/close_drc_$step.rpt
+detailed_route -output_drc $out/reports/close_drc_$step.rpt -droute_end_iter $::env(ROUTE_END_ITER)
+global_connect
+set markers 0
+if {[file exists $out/reports/close_drc_$step.rpt]} {
+  set drc [open $out/reports/close_drc_$step.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+}
+puts $fh "$step: router markers $markers"
+write_db $out/$::env(CLOSE_OUT)
+
+# figures on a fresh extraction after the last step; the timing step reads the clock step's
+# extraction from a session of its own
+if {$step eq "clock"} {
+  close $fh
+  exit
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/close.spef
+read_spef -corner slow $out/close.spef
+read_spef -corner fast $out/close.spef
+lassign [corner_slack] slow_setup slow_hold fast_setup fast_hold
+puts $fh [format "$step after   setup slow %.1f fast %.1f  hold slow %.1f fast %.1f  cell pins over %s ps %d, clock pins over %s ps %d" \
+            $slow_setup $fast_setup $slow_hold $fast_hold $::env(CLOSE_SLEW_LIMIT) [llength [slew_violators]] \
+            $::env(CLOSE_CLOCK_SLEW_LIMIT) [llength [clock_violators]]]
+close $fh
