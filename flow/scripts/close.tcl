@@ -241,7 +241,8 @@ if {$step eq "clock"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap,sizeup -skip_last_gasp
 
   # Endpoints still short of the margin take a later clock, where their registers' own paths and
-  # their hold leave room: a buffer on the register's clock pin, beside it.
+  # their hold leave room for the buffer's delay (at most CLOSE_SKEW_DELAY): a buffer on the
+  # register's clock pin, beside it.
   set skewed 0
   set endpoints {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
@@ -252,8 +253,11 @@ if {$step eq "clock"} {
   # each endpoint's paths are found again, since every inserted buffer changes the timing graph
   foreach endpoint $endpoints {
     set data [sta::find_pin $endpoint]
-    set path_end [lindex [find_timing_paths -to $data -path_delay max -corner slow -group_path_count 1] 0]
-    if {$path_end eq "" || [sta::time_sta_ui [$path_end slack]] >= $setup_margin} {
+    set slack 1e6
+    foreach path [find_timing_paths -to $data -path_delay max -corner slow] {
+      set slack [expr {min($slack, [sta::time_sta_ui [$path slack]])}]
+    }
+    if {$slack >= $setup_margin} {
       continue
     }
     set inst [$data instance]
@@ -262,20 +266,20 @@ if {$step eq "clock"} {
     if {$clock eq "NULL"} {
       continue
     }
-    set need [expr {$setup_margin - [sta::time_sta_ui [$path_end slack]]}]
-    set launch [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    foreach path [find_timing_paths -from $clock -path_delay max -corner slow -group_path_count 1] {
-      set launch [sta::time_sta_ui [$path slack]]
+    set need [expr {$setup_margin - $slack}]
+    set launch 1e6
+    foreach path [find_timing_paths -from $clock -path_delay max -corner slow] {
+      set launch [expr {min($launch, [sta::time_sta_ui [$path slack]])}]
     }
     set hold 1e6
     foreach corner {slow fast} {
-      foreach path [find_timing_paths -to $data -path_delay min -corner $corner -group_path_count 1] {
+      foreach path [find_timing_paths -to $data -path_delay min -corner $corner] {
         set hold [expr {min($hold, [sta::time_sta_ui [$path slack]])}]
       }
     }
     set odb_inst [sta::sta_to_db_inst $inst]
     lassign [$odb_inst getLocation] x y
-    if {$launch - $need < $setup_margin || $hold - $need < $hold_margin} {
+    if {$launch - $::env(CLOSE_SKEW_DELAY) < $setup_margin || $hold - $::env(CLOSE_SKEW_DELAY) < $hold_margin} {
       puts $fh [format "skew: %s needs %.1f ps, its own paths have %.1f ps and its hold %.1f ps, left" $register $need $launch $hold]
       continue
     }
@@ -332,7 +336,9 @@ dict for {name net} $touched {
 }
 puts $fh "$step: cells added, moved or resized: $changed, nets rerouted: [dict size $touched]"
 
-global_route -end_incremental -congestion_report_file $out/reports/close_congestion_$step.rpt
+# Hold buffers at the channel mouths can leave the incremental route a little over capacity
+# (top-20's timing step stopped here with GRT-0116); the detailed router resolves that.
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/close_congestion_$step.rpt
 file delete -force $out/reports/close_drc_$step.rpt
 detailed_route -output_drc $out/reports/close_drc_$step.rpt -droute_end_iter $::env(ROUTE_END_ITER)
 global_connect
