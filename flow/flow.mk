@@ -79,7 +79,7 @@ $(eval $(call stamp_rule,route,ROUTE_% FLOOR_MAX_LAYER,$(OUT)/grt.odb $(SCRIPTS)
 $(eval $(call stamp_rule,eco,ECO_% ROUTE_% PLACE_% CTS_% FLOOR_MAX_LAYER,$(OUT)/route.odb $(TIMING_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_capacity.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
 # A level with CLOSE_STAGE = 1 takes a closing ECO on the repaired database before the final stage.
 FINAL_IN := $(if $(filter 1,$(CLOSE_STAGE)),close.odb,eco.odb)
-$(eval $(call stamp_rule,close,CLOSE_% ROUTE_END_ITER PLACE_VT PLACE_MAX_DISPLACEMENT FLOOR_MAX_LAYER,$(OUT)/eco.odb $(TIMING_SDC) $(SCRIPTS)/close.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/grt_capacity.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
+$(eval $(call stamp_rule,close,CLOSE_% ROUTE_END_ITER PLACE_VT PLACE_MAX_DISPLACEMENT FLOOR_MAX_LAYER,$(OUT)/eco.odb $(TIMING_SDC) $(SCRIPTS)/close.tcl $(SCRIPTS)/grt_capacity.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
 $(eval $(call stamp_rule,final,ROUTE_% PLACE_% CTS_%,$(OUT)/$(FINAL_IN) $(TIMING_SDC) $(SCRIPTS)/final.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
 
 # a partition's make runs without this level's settings in its environment
@@ -175,14 +175,15 @@ $(OUT)/eco.odb: $(OUT)/eco.stamp
 	done
 	@cat $(OUT)/reports/eco_summary.txt
 
-# closing ECO in two steps, clock leaves and slew, then timing, each on a fresh extraction
+# closing ECO in CLOSE_STEPS steps, each on the previous step's extraction
 $(OUT)/close.odb: $(OUT)/close.stamp
-	CLOSE_STEP=clock CLOSE_IN=eco.odb CLOSE_SPEF=eco.spef CLOSE_OUT=close_clock.odb \
-	  $(OPENROAD) -log $(OUT)/logs/close_clock.log $(SCRIPTS)/close.tcl >/dev/null
-	EXTRACT_IN=close_clock.odb EXTRACT_SPEF=close_clock.spef \
-	  $(OPENROAD) -log $(OUT)/logs/extract_close.log $(SCRIPTS)/extract.tcl >/dev/null
-	CLOSE_STEP=timing CLOSE_IN=close_clock.odb CLOSE_SPEF=close_clock.spef CLOSE_OUT=close.odb \
-	  $(OPENROAD) -log $(OUT)/logs/close_timing.log $(SCRIPTS)/close.tcl >/dev/null
+	@set -e; in=eco.odb; n=0; last=$(words $(CLOSE_STEPS)); \
+	for step in $(CLOSE_STEPS); do \
+	  n=$$((n + 1)); out=close_$$n.odb; [ $$n -eq $$last ] && out=close.odb; \
+	  CLOSE_STEP=$$step CLOSE_IN=$$in CLOSE_SPEF=$${in%.odb}.spef CLOSE_OUT=$$out \
+	    $(OPENROAD) -log $(OUT)/logs/close_$$n.log $(SCRIPTS)/close.tcl >/dev/null; \
+	  in=$$out; \
+	done
 	@cat $(OUT)/reports/close_summary.txt
 
 # filler, extraction, netlist and final timing

@@ -2,7 +2,7 @@
 # changes on estimated wires, and a few pins stay over their limits on the fresh extraction (run
 # top-19: 6 drivers over the slew limit, 2 register clock pins over the clock slew limit at TT, and
 # setup and hold within 1 ps of zero). Here every decision reads extracted wires, and the work
-# comes in two steps, each routed and extracted before the next reads it (CLOSE_STEP): the clock
+# comes in steps, each routed and extracted before the next reads it (CLOSE_STEPS): the clock
 # leaves and the slew limit first, since they move clock arrivals and delays, then timing.
 
 source flow/scripts/platform.tcl
@@ -146,7 +146,7 @@ proc corner_slack {} {
   return $slack
 }
 
-set fh [open $out/reports/close_summary.txt [expr {$step eq "clock" ? "w" : "a"}]]
+set fh [open $out/reports/close_summary.txt [expr {$::env(CLOSE_IN) eq "eco.odb" ? "w" : "a"}]]
 lassign [corner_slack] slow_setup slow_hold fast_setup fast_hold
 set clock_pins [clock_violators]
 set data_pins [slew_violators]
@@ -351,16 +351,12 @@ if {[file exists $out/reports/close_drc_$step.rpt]} {
 puts $fh "$step: router markers $markers"
 write_db $out/$::env(CLOSE_OUT)
 
-# figures on a fresh extraction after the last step; the timing step reads the clock step's
-# extraction from a session of its own
-if {$step eq "clock"} {
-  close $fh
-  exit
-}
+# figures on a fresh extraction, which the next step reads
+set spef $out/[file rootname $::env(CLOSE_OUT)].spef
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/close.spef
-read_spef -corner slow $out/close.spef
-read_spef -corner fast $out/close.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 lassign [corner_slack] slow_setup slow_hold fast_setup fast_hold
 puts $fh [format "$step after   setup slow %.1f fast %.1f  hold slow %.1f fast %.1f  cell pins over %s ps %d, clock pins over %s ps %d" \
             $slow_setup $fast_setup $slow_hold $fast_hold $::env(CLOSE_SLEW_LIMIT) [llength [slew_violators]] \
