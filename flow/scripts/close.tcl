@@ -12,10 +12,6 @@ set step $::env(CLOSE_STEP)
 read_db $out/$::env(CLOSE_IN)
 
 read_repair_corners $::env(PLACE_VT) $::env(SYNTH_MACROS) [env_or TOP_BLOCK_LIBS ""]
-set ::clock_tree_built 1
-read_sdc $::env(PLACE_SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -24,6 +20,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* DHL* DLL*}
 source flow/scripts/report.tcl
 read_spef -corner slow $out/$::env(CLOSE_SPEF)
 read_spef -corner fast $out/$::env(CLOSE_SPEF)
+# The SDC comes after the parasitics: its port delays count from the register nearest the mean
+# clock arrival, chosen when it is read, and without wires that register stood 39 ps before the
+# mean at SS on run top-20 (20.6 ps at FF).
+set ::clock_tree_built 1
+read_sdc $::env(PLACE_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -10,10 +10,6 @@ set last [expr {$pass == $::env(ECO_PASSES)}]
 set_thread_count $::env(NUM_CORES)
 read_db $out/$::env(ECO_IN)
 read_repair_corners $::env(PLACE_VT) $::env(SYNTH_MACROS) [env_or TOP_BLOCK_LIBS ""]
-set ::clock_tree_built 1
-read_sdc $::env(PLACE_SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
 
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -77,6 +73,13 @@ proc corner_slack {} {
 }
 read_spef -corner slow $out/$::env(ECO_SPEF)
 read_spef -corner fast $out/$::env(ECO_SPEF)
+# The SDC comes after the parasitics: its port delays count from the register nearest the mean
+# clock arrival, chosen when it is read, and without wires that register stood 39 ps before the
+# mean at SS on run top-20 (20.6 ps at FF).
+set ::clock_tree_built 1
+read_sdc $::env(PLACE_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
 
 # Buffers whose outputs drive nothing (left by the placement repair on scan paths that the
 # stitching later moved) come out first, and their input nets are routed again.

@@ -5,9 +5,6 @@ set out $::env(OUT)
 set_thread_count $::env(NUM_CORES)
 read_db $out/$::env(FINAL_IN)
 read_repair_corners $::env(PLACE_VT) $::env(SYNTH_MACROS) [env_or TOP_BLOCK_LIBS ""]
-set ::clock_tree_built 1
-read_sdc $::env(PLACE_SDC)
-set_propagated_clock [all_clocks]
 
 # Filler in every gap, then supplies. Each row segment takes the implant of
 # its neighbours (DPL-0050 otherwise), so every filler comes in each flavour placed.
@@ -39,6 +36,12 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
 read_spef -corner slow $out/final.spef
 read_spef -corner fast $out/final.spef
+# The SDC comes after the parasitics: its port delays count from the register nearest the mean
+# clock arrival, chosen when it is read, and without wires that register stood 39 ps before the
+# mean at SS on run top-20 (20.6 ps at FF).
+set ::clock_tree_built 1
+read_sdc $::env(PLACE_SDC)
+set_propagated_clock [all_clocks]
 
 source flow/scripts/report.tcl
 write_stage_report final
