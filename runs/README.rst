@@ -252,3 +252,14 @@ without fill.
      - 0
      - 5,846 um2
      - top-mouth-capacity
+   * - top-20
+     - revati_qm
+     - 1687da3 (flow of 0b85768 from the tree stage, top-19's placement; bank trunk 45 ps after the top mean; closing ECO stage)
+     - final, GDS; sign-off run with --record
+     - +8.3 (flow), -6.9 (sign-off)
+     - 0 (flow), -9.6 (sign-off)
+     - 0.0 (flow), passed (sign-off)
+     - 0
+     - 0
+     - 5,873 um2
+     - top-close
