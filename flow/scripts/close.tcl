@@ -199,8 +199,13 @@ if {$step eq "clock"} {
       incr moved
       continue
     }
-    set sibling [odb::dbInst_create $block [$leaf getMaster] clkbuf_far_$split]
-    set net [odb::dbNet_create $block clknet_far_$split]
+    # names stay unique over repeated clock steps
+    set index $split
+    while {[$block findInst clkbuf_far_$index] ne "NULL"} {
+      incr index
+    }
+    set sibling [odb::dbInst_create $block [$leaf getMaster] clkbuf_far_$index]
+    set net [odb::dbNet_create $block clknet_far_$index]
     $net setSigType CLOCK
     foreach term $far {
       $term disconnect
@@ -210,7 +215,7 @@ if {$step eq "clock"} {
     [output_iterm $sibling] connect $net
     $sibling setLocation $x $y
     $sibling setPlacementStatus PLACED
-    puts $fh "clock leaf $name: [llength $far] of $sinks registers moved to clkbuf_far_$split"
+    puts $fh "clock leaf $name: [llength $far] of $sinks registers moved to clkbuf_far_$index"
     incr split
   }
 
@@ -253,6 +258,25 @@ if {$step eq "clock"} {
     lappend endpoints [get_full_name [$path_end pin]]
   }
   puts $fh "timing: [llength $endpoints] endpoints under the margin after sizing"
+
+  # A later clock must keep the register inside the port register window around its clock's mean
+  # arrival: top-22's skew buffer took an enqueue input register from +30 to +54.8 ps at SS, over
+  # the sign-off's 50 ps.
+  set clock_means {}
+  proc window_room {clock_pin} {
+    global clock_means
+    set room 1e6
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise 1] {
+      if {![dict exists $clock_means $clock]} {
+        dict set clock_means $clock [lindex [::clock_arrival::measure $clock] 2]
+      }
+      dict for {corner time} $corners {
+        set mean [dict get $clock_means $clock $corner]
+        set room [expr {min($room, $::env(CLOSE_PORT_WINDOW) - [sta::time_sta_ui [expr {$time - $mean}]])}]
+      }
+    }
+    return $room
+  }
   # each endpoint's paths are found again, since every inserted buffer changes the timing graph
   foreach endpoint $endpoints {
     set data [sta::find_pin $endpoint]
@@ -282,14 +306,21 @@ if {$step eq "clock"} {
     }
     set odb_inst [sta::sta_to_db_inst $inst]
     lassign [$odb_inst getLocation] x y
-    if {$launch - $::env(CLOSE_SKEW_DELAY) < $setup_margin || $hold - $::env(CLOSE_SKEW_DELAY) < $hold_margin} {
-      puts $fh [format "skew: %s needs %.1f ps, its own paths have %.1f ps and its hold %.1f ps, left" $register $need $launch $hold]
+    set room [window_room $clock]
+    if {$launch - $::env(CLOSE_SKEW_DELAY) < $setup_margin || $hold - $::env(CLOSE_SKEW_DELAY) < $hold_margin
+        || $room < $::env(CLOSE_SKEW_DELAY)} {
+      puts $fh [format "skew: %s needs %.1f ps, its own paths have %.1f ps, its hold %.1f ps and its clock %.1f ps to the window's edge, left" \
+                  $register $need $launch $hold $room]
       continue
     }
+    set index $skewed
+    while {[$block findInst skew_$index] ne "NULL"} {
+      incr index
+    }
     insert_buffer -buffer_cell $::env(CLOSE_SKEW_CELL) -load_pins [list $clock] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name skew_$skewed -net_name clknet_skew_$skewed
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name skew_$index -net_name clknet_skew_$index
     puts $fh [format "skew: %s needs %.1f ps (own paths %.1f ps, hold %.1f ps), clock buffer skew_%d" \
-                $register $need $launch $hold $skewed]
+                $register $need $launch $hold $index]
     incr skewed
   }
 
