@@ -76,10 +76,10 @@ $(eval $(call stamp_rule,place,PLACE_% FLOOR_MAX_LAYER,$(OUT)/scan.odb $(TIMING_
 $(eval $(call stamp_rule,cts,CTS_% PLACE_% FLOOR_MAX_LAYER,$(OUT)/place.odb $(TIMING_SDC) $(SCRIPTS)/cts.tcl $(CTS_TRUNK_SCRIPT) $(CTS_BANK_REPORT) $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
 $(eval $(call stamp_rule,grt,ROUTE_% CTS_% PLACE_% FLOOR_MAX_LAYER,$(OUT)/cts.odb $(TIMING_SDC) $(SCRIPTS)/grt.tcl $(SCRIPTS)/grt_capacity.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
 $(eval $(call stamp_rule,route,ROUTE_% FLOOR_MAX_LAYER,$(OUT)/grt.odb $(SCRIPTS)/route.tcl $(SCRIPTS)/platform.tcl))
-$(eval $(call stamp_rule,eco,ECO_% ROUTE_% PLACE_% CTS_% FLOOR_MAX_LAYER,$(OUT)/route.odb $(TIMING_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/grt_capacity.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
+$(eval $(call stamp_rule,eco,ECO_% ROUTE_% PLACE_% CTS_% FLOOR_MAX_LAYER,$(OUT)/route.odb $(TIMING_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/repair_sdc.tcl $(SCRIPTS)/grt_capacity.tcl $(SCRIPTS)/extract.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
 # A level with CLOSE_STAGE = 1 takes a closing ECO on the repaired database before the final stage.
 FINAL_IN := $(if $(filter 1,$(CLOSE_STAGE)),close.odb,eco.odb)
-$(eval $(call stamp_rule,close,CLOSE_% ROUTE_END_ITER PLACE_VT PLACE_MAX_DISPLACEMENT FLOOR_MAX_LAYER,$(OUT)/eco.odb $(TIMING_SDC) $(SCRIPTS)/close.tcl $(SCRIPTS)/grt_capacity.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
+$(eval $(call stamp_rule,close,CLOSE_% ROUTE_END_ITER PLACE_VT PLACE_MAX_DISPLACEMENT FLOOR_MAX_LAYER,$(OUT)/eco.odb $(TIMING_SDC) $(SCRIPTS)/close.tcl $(SCRIPTS)/repair_sdc.tcl $(SCRIPTS)/grt_capacity.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
 $(eval $(call stamp_rule,final,ROUTE_% PLACE_% CTS_%,$(OUT)/$(FINAL_IN) $(TIMING_SDC) $(SCRIPTS)/final.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/platform.tcl $(MACRO_LIBS)))
 
 # a partition's make runs without this level's settings in its environment

@@ -24,7 +24,8 @@ read_spef -corner fast $out/$::env(CLOSE_SPEF)
 # clock arrival, chosen when it is read, and without wires that register stood 39 ps before the
 # mean at SS on run top-20 (20.6 ps at FF).
 set ::clock_tree_built 1
-read_sdc $::env(PLACE_SDC)
+source flow/scripts/repair_sdc.tcl
+read_repair_sdc $::env(PLACE_SDC) [env_or CLOSE_INPUT_MARGINS {0 0}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
 
