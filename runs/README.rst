@@ -263,3 +263,47 @@ without fill.
      - 0
      - 5,873 um2
      - top-close
+   * - bank-6
+     - qm_bank
+     - 4c76ab2 (RTL of 1687da3; rebuild from a clean build folder)
+     - final, GDS, views; SIGNOFF PASS
+     - +5.8
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 4,213 um2
+     - top-rebuild
+   * - top-22
+     - revati_qm
+     - 4c76ab2 (RTL of 1687da3; rebuild from synthesis with bank-6)
+     - final, GDS; sign-off run with --record (SIGNOFF FAIL, 27 checks passed)
+     - +4.8 (flow), passed (sign-off)
+     - 0
+     - +6.4 (flow), passed (sign-off)
+     - 0
+     - 0
+     -
+     - top-rebuild
+   * - top-23
+     - revati_qm
+     - 4c76ab2 (top-22's ECO database, closing setup margin 20 ps)
+     - final, GDS (dropped)
+     - +0.4 (flow)
+     - 0
+     - +3.7 (flow)
+     - 0
+     - 0
+     -
+     - top-rebuild
+   * - top-24
+     - revati_qm
+     - cfeb34b (top-22's ECO database through the new closing stage)
+     - final, GDS; SIGNOFF PASS (sign-off at 26a9e2d)
+     - +4.8 (flow), +3.1 (sign-off)
+     - 0
+     - +8.0 (flow), +8.0 (sign-off)
+     - 0
+     - 0
+     - 5,860 um2
+     - top-rebuild

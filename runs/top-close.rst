@@ -176,8 +176,9 @@ With the reference read on the extracted wires, top-20's ECO database reads -9.3
 -3.9 ps of hold instead of +3.6 and -22.6 ps, close to what the sign-off found. The timing step
 fixed hold, but setup stayed at -9.5 ps, and its summary counted no endpoint under the margin
 after sizing, which does not agree with that figure and is not yet understood. Its final stage
-and a timing sign-off were still running when this record was written. The ECO stage itself has
-not been run with the corrected order.
+and a timing sign-off were still running when the machine that held them was replaced, so their
+results were never read, and top-21 has no sign-off figure. The ECO stage itself has not been run
+with the corrected order on top-20.
 
 Own checks on top-20
 --------------------

@@ -9,39 +9,38 @@ and a top level (`revati_qm`, two 128x64 page-table SRAMs), 34 macros in all.
 
 ![Routed top level](runs/top-route.png)
 
-The routed top level (run top-20): the four banks in a 2x2 array around the spine, which holds
+The routed top level (run top-24): the four banks in a 2x2 array around the spine, which holds
 every top-level cell and the two page-table macros, with the plain horizontal channel between
 the north and south pairs. The placement of run top-15 is in `runs/top-place.png` and the routed
 bank of run bank-5 in `runs/bank-route.png`.
 
 ## Status
 
+Both levels pass the sign-off command, but the design is not signed off, because three of the
+project's own checks still fail (below).
+
 The bank partition is signed off. After its read port moved to the spine edge, the bank was
 rebuilt from synthesis (run bank-5, commit 3db3987, RTL of 1687da3) and the sign-off command gave
 SIGNOFF PASS with 27 checks passed, at +5.8 ps setup and +5.1 ps hold (`runs/bank-signoff.rst`).
-The bank's own checks passed on that layout: four-state reset, Vt share, scan shift of both
-chains and the idle power ratio (0.31%).
+Its rebuild from a clean build folder at commit 4c76ab2 (run bank-6) gave the same figures and
+SIGNOFF PASS again (`runs/top-rebuild.rst`). The bank's own checks passed on bank-5: four-state
+reset, Vt share, scan shift of both chains and the idle power ratio (0.31%).
 
 RTL freeze is declared at commit 1687da3. The RTL and the bench have not changed since, and any
 later RTL change must name the report, review finding or failing test that calls for it.
 
-The top level is routed to GDS with the frozen RTL and has had full sign-off runs with
-`--record`, but it is not signed off. Run top-20 (flow of commit 0b85768 from the tree stage on,
-top-19's placement, RTL of 1687da3, bank-5 in each copy) sets the bank trunk 45 ps after the top
-mean and ends with the new closing ECO stage (`runs/top-close.rst`). It routed without a marker
-and its sign-off run gave SIGNOFF FAIL with 26 checks passed, DRC and mutants among them. What it
-found:
+The top level passes the sign-off command. Run top-24 is a rebuild from synthesis at commit
+4c76ab2 (RTL of 1687da3, bank-6 in each copy) with the closing stage of commit cfeb34b on its ECO
+database. Its sign-off run with `--record` at commit 26a9e2d gave SIGNOFF PASS with 29 checks
+passed: setup +3.1 ps at SS and hold +8.0 ps at FF in every mode, clock slew 56.8 ps at TT, port
+registers within 30.2 ps of the mean, static drop 1.74% on VDD and 1.85% on VSS, DRC, LVS and
+mutants (`runs/top-rebuild.rst`). Three changes brought it there from top-20's SIGNOFF FAIL:
 
-| Check | Figure on top-20 (sign-off, 0b85768) | On top-19 (sign-off, fa1924f) | Fix |
+| Check | top-20 (sign-off) | top-24 (sign-off) | Fix |
 |---|---|---|---|
-| slack | setup -6.9 ps at SS (two endpoints, enq1_valid into the skid rows), hold passed in every mode | setup -2.3 ps, hold -1.1 ps | the flow's stages read the SDC before the parasitics, so their port delays counted from a register 39 ps before the mean clock arrival at SS; fixed in commit aee4f33, not yet run in full |
-| clocks | passed (no register clock pin over 60 ps at TT) | 2 pins over, worst 86.5 ps | closing stage: registers over the limit get a leaf buffer of their own |
-| electrical | passed (no pin over the 320 ps slew limit) | 6 pins over, worst 325.0 ps | closing stage: drivers sized on the extracted nets |
-| ir | passed | passed, 1.74% and 1.85% | M8/M9 mesh at 12.5 um (from top-19) |
-
-The clocks and electrical checks reported only that their pending rows had nothing left under
-them, and those rows are gone. Equivalence, LVS, crossings, routing, IR drop, power, the RTL
-comparison, the bench, coverage and gate-level simulation passed on top-20.
+| slack | setup -6.9 ps at SS (enq1_valid into the skid rows) | setup +3.1 ps, hold +8.0 ps | the ECO, closing and final stages read the SDC after the parasitics, so their port delays count from the sign-off's reference register (commit aee4f33) |
+| clocks, port skew | passed | passed (top-22: an enqueue register at 54.8 ps against 50) | the closing stage gives no register a skew buffer that would take it past 45 ps from the mean (commit cfeb34b) |
+| clocks, slew | passed | passed (top-22: two registers at 119.2 ps at TT) | the closing stage runs its clock step twice (commit cfeb34b) |
 
 The cause of the enqueue misses of runs top-8 to top-15 was the global router, not the RTL. With
 M4 to M7 held to 85% of their tracks it sent 28 of the 124 enqueue pin nets out of the west
@@ -51,58 +50,69 @@ No RTL change was needed for it.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained enqueue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,996 | bench `+test=workload`, CI dry run of 1687da3; top-17 sign-off bench |
-| Sustained dequeue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,939 | bench `+test=workload`, CI dry run of 1687da3; top-17 sign-off bench |
+| Sustained enqueue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,996 | bench `+test=workload`, top-24 sign-off bench, 26a9e2d |
+| Sustained dequeue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,939 | bench `+test=workload`, top-24 sign-off bench, 26a9e2d |
 | Dequeue latency, request to response | 11 cycles | 8 | every bench run, 1687da3 |
 | MBIST run, mode pin to done | 8,000 cycles | 2,619 | bench `+test=mbist`, 1687da3 |
-| Bank setup slack at SS, routed and extracted, all four modes | 0 | +5.8 ps | bank-5 sign-off, 3db3987 |
-| Bank hold slack at FF, routed and extracted, all four modes | 0 | +5.1 ps | bank-5 sign-off, 3db3987 |
-| Bank port registers from the mean clock arrival | 30 ps | 29.2 ps | bank-5 (flow report), 3db3987 |
-| Bank static IR drop, DRC, LVS, equivalence, crossings | as specified | passed | bank-5 sign-off, 3db3987 |
-| Bank mutants caught, all modules and control | 26 of 30, 14 of 20 | passed | bank-5 sign-off, 3db3987 |
-| Top setup slack at SS, routed and extracted, all four modes | 0 | -6.9 ps (func, capture, mbist; shift passes) | top-20 sign-off, 0b85768 |
-| Top hold slack at FF, routed and extracted, all four modes | 0 | passed | top-20 sign-off, 0b85768 |
-| Top setup and hold in the flow's final report | 0 | +8.3 ps, 0.0 ps (port delays from a register 39 ps early, see above) | top-20 final, 0b85768 |
-| Top router markers | 0 | 0 | top-20, 0b85768 |
-| Top port registers from the mean clock arrival | 50 ps (sign-off) | passed | top-20 sign-off, 0b85768 |
-| Top clock slew at the registers, TT | 60 ps | passed | top-20 sign-off, 0b85768 |
-| Top static IR drop (the top's share) | 2.0% | 1.74% VDD, 1.85% VSS (174.9 mW with the banks) | top-20 sign-off, 0b85768 |
-| Top LVS, equivalence, gate-level simulation, crossings | as specified | passed | top-20 sign-off, 0b85768 |
-| Top DRC and mutants | as specified | passed | top-20 sign-off, 0b85768 (and top-19, top-17) |
-| Top sign-off run, all checks | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed (open: slack; clocks and electrical failed only on their pending rows, now removed) | top-20 sign-off, 0b85768 |
-| Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-20 (0b85768) with bank-5 |
-| Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | CI dry run of 1687da3 |
-| Lines and branches covered, all runs | 90% | 99.7%, 98.7% (558 points) | CI dry run of 1687da3 |
-| SLVT share of cells | 35% | 0.06% bank, 9.42% top | bank-5, 3db3987 (final); top-20, 0b85768 (final) |
+| Bank setup slack at SS, routed and extracted, all four modes | 0 | +5.8 ps | bank-6 sign-off, 4c76ab2 (bank-5 the same) |
+| Bank hold slack at FF, routed and extracted, all four modes | 0 | +5.1 ps | bank-6 sign-off, 4c76ab2 (bank-5 the same) |
+| Bank port registers from the mean clock arrival | 30 ps | 29.2 ps | bank-6 (flow report), 4c76ab2 |
+| Bank static IR drop, DRC, LVS, equivalence, crossings | as specified | passed | bank-6 sign-off, 4c76ab2 |
+| Bank mutants caught, all modules and control | 26 of 30, 14 of 20 | passed | bank-6 sign-off, 4c76ab2 |
+| Top setup slack at SS, routed and extracted, all four modes | 0 | +3.1 ps | top-24 sign-off, 26a9e2d |
+| Top hold slack at FF, routed and extracted, all four modes | 0 | +8.0 ps | top-24 sign-off, 26a9e2d |
+| Top setup and hold in the flow's final report | 0 | +4.8 ps, +8.0 ps | top-24 final, cfeb34b |
+| Top router markers | 0 | 0 | top-24, cfeb34b |
+| Top port registers from the mean clock arrival | 50 ps (sign-off) | 30.2 ps | top-24 sign-off, 26a9e2d |
+| Top clock slew at the registers, TT | 60 ps | 56.8 ps | top-24 sign-off, 26a9e2d |
+| Top static IR drop (the top's share) | 2.0% | 1.74% VDD, 1.85% VSS (174.9 mW with the banks) | top-24 sign-off, 26a9e2d |
+| Top LVS, equivalence, gate-level simulation, crossings | as specified | passed | top-24 sign-off, 26a9e2d |
+| Top DRC and mutants | as specified | passed | top-24 sign-off, 26a9e2d |
+| Top sign-off run, all checks | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | top-24 sign-off, 26a9e2d |
+| Flat timing across both levels, all four modes, setup at SS and hold at FF | 0 | setup -6.7 ps (fails), hold +1.1 ps | own check on top-24 with bank-6, cfeb34b |
+| Bank port budgets against the top's own paths | every group within budget | 7 groups miss (fails) | own check on top-24, cfeb34b |
+| Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-24 (cfeb34b) with bank-6 |
+| Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | top-24 sign-off, 26a9e2d |
+| Lines and branches covered, all runs | 90% | 99.7% (997 of 1,000), 98.7% (385 of 390) | top-24 sign-off, 26a9e2d |
+| SLVT share of cells | 35% | 0.06% bank, 9.29% top | bank-5, 3db3987 (final); top-24, cfeb34b (final) |
 | Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.226, 11.88 um | top-15 floorplan, 3db3987 |
 | Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,819 | bank-5 synthesis, 3db3987 |
 | Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 36,265 | top-15 synthesis, commit 3db3987 (RTL 1687da3) |
 | Idle to full-load standard-cell power, banks | 15% | 0.31% | own check, bank-5 with the top's RTL, 3db3987 |
-| Idle to full-load standard-cell power, whole design | 15% | 11.97% (top alone 37.46%, which the own check also holds to 15% and fails) | own check on routed top-20 with bank-5, 0b85768 |
+| Idle to full-load standard-cell power, whole design | 15% | 11.98% (top alone 37.69%, which the own check also holds to 15% and fails) | own check on routed top-24 with bank-6, cfeb34b |
 
 What is closed: the specification and review table, both protocol models and the reference
 model, the full RTL of both levels, the testbench (twelve runs, all passing), the constraints of
 both levels in all four modes, the flow from RTL to GDS and views with a scripted multi-pass ECO
-stage and a closing ECO stage, the bank partition, signed off, and the top level routed to GDS
-with full sign-off runs. The project's own checks exist and were each seen to fail on a bad input: the
-four-state reset simulation, the Vt share, the scan shift simulation of either level, flat
+stage and a closing ECO stage, and both levels, which pass the sign-off command on a rebuild from
+a clean build folder. The project's own checks exist and were each seen to fail on a bad input:
+the four-state reset simulation, the Vt share, the scan shift simulation of either level, flat
 timing across both levels, the idle power ratio and the bank's port budgets against the top's
 paths. Coverage runs in CI. The top's mutant score meets both bars, and each surviving mutant
 was traced (`runs/top-gated.rst`). An RTL assertion checks in every bench run that each bank's
 root gate is open whenever the bank has work.
 
-The last CI dry run (commit 1f1f10e, fresh clone, empty HOME, beside two top-level flow runs)
-ended 7 passed, 0 failed in 24 min 44 s.
+The last CI dry run (commit 4c76ab2, fresh clone on a newly installed machine, empty HOME, beside
+a bank flow run) ended 7 passed, 0 failed in 12 min 37 s.
 
-What is open is listed in `signoff/pending` with its figure: the sign-off's setup miss on the
-enqueue inputs; the own checks that fail (flat timing across the hierarchy, where the banks'
-registers now arrive 24.1 ps after the top's at SS and 3.4 ps at FF on top-20, so that hold
-passes and setup into the skid rows misses by 25.1 ps; the bank's port budgets against the top's
-paths, 6 groups on top-20; and the top's own idle power at 37.46% of its full load while the
-whole design is at 11.97%); and the size of the top level, which is about twice its plan
-(`runs/first-synthesis.rst`). The
-locked limits give planned cell counts of 48,000 for the bank and 34,000 for the top, twice the
-specification's figures. They are kept as locked and the item is listed.
+What is open is listed in `signoff/pending` with its figure. Three own checks fail on top-24:
+
+- Flat timing misses setup by 6.7 ps at SS on one enqueue input path (hold passes by 1.1 ps at
+  FF). Flat timing counts the port delays from the chip's mean register, which lies in a bank,
+  and the banks' registers arrive 12 to 13 ps after the top's at SS and 5 to 6 ps before them at
+  FF, so the top's input paths read 14 ps worse for setup and 7 ps worse for hold than in the
+  top's own sign-off. Commit dfaf777 lets the repair stages read the input delays with those
+  margins; run top-25 tries it.
+- The bank's port budgets miss in 7 groups against the top's paths. The credit return `wq_pop`
+  spends 186 ps in the bank and 778 ps in the top of the 970 ps it has, so no split of the
+  budget leaves either level room, and the budgets, the bank and the top's credit path need
+  revising together.
+- The top alone draws 37.69% of its full-load standard-cell power when idle, while the whole
+  design is at 11.98%. About 1,800 of the top's 4,644 registers sit behind no clock gate.
+
+The size of the top level is about twice its plan (`runs/first-synthesis.rst`). The locked limits
+give planned cell counts of 48,000 for the bank and 34,000 for the top, twice the specification's
+figures. They are kept as locked and the item is listed.
 
 ## Layout of the repository
 
