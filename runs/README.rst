@@ -307,3 +307,14 @@ without fill.
      - 0
      - 5,860 um2
      - top-rebuild
+   * - top-25
+     - revati_qm
+     - 62868e1 (top-22's routed database through the ECO, closing and final stages with input margins)
+     - final, GDS; SIGNOFF PASS; flat timing passes
+     - +8.8 (flow), +8.8 (sign-off)
+     - 0
+     - +6.1 (flow), +6.1 (sign-off)
+     - 0
+     - 0
+     - 5,865 um2
+     - top-rebuild

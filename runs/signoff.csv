@@ -27,16 +27,16 @@ revati_qm,bench_idle_start_ns,12565
 revati_qm,bench_load_end_ns,11542
 revati_qm,bench_load_start_ns,1542
 revati_qm,bench_mbist_cycles,2619
-revati_qm,cell_area_um2,5859.63
+revati_qm,cell_area_um2,5865.27
 revati_qm,core_area_um2,66815.1
 revati_qm,die_area_um2,67942.3
 revati_qm,excepted_endpoints,15676
 revati_qm,exceptions,18
-revati_qm,hold_slack_ns,0.008048
+revati_qm,hold_slack_ns,0.006067
 revati_qm,max_delays_ns,1
 revati_qm,period_ns,1
-revati_qm,power_mw,174.876
-revati_qm,setup_slack_ns,0.003097
+revati_qm,power_mw,174.908
+revati_qm,setup_slack_ns,0.008786
 revati_qm,synth_cells,36259
 revati_qm,timed_endpoints,41705
-revati_qm,wire_length_um,472557
+revati_qm,wire_length_um,473154

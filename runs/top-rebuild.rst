@@ -147,3 +147,70 @@ The project's own checks on the same layout, with bank-6 in each copy:
 
 Not run on top-24: the four-state reset simulation, which reads only the RTL (unchanged since
 freeze), and the bank's own checks, since bank-6 equals bank-5.
+
+Top-25: input margins in the repair stages
+------------------------------------------
+
+Flat timing needs the top's input paths 14 ps better for setup at SS and 7 ps better for hold at
+FF than the top's own timing reads them. Commit dfaf777 lets the ECO and closing stages read the
+``core_clk`` input delays later for setup and earlier for hold, and commit 62868e1 sets both
+margins to 15 and 8 ps. Top-25 is top-22's routed database through the ECO, closing and final
+stages with those margins (the summaries read the input paths with the margins):
+
+.. code-block:: text
+
+   pass 1 before  setup slow -71.7 fast 167.8  hold slow 0.3 fast -12.9  slew pins 29
+   pass 2 after   setup slow -6.2 fast 169.2  hold slow 15.5 fast 2.5  slew pins 7
+   skew: u_enq_sched.u_skid.head_takes_q[100]$_SDFFE_PN0P_ needs 4.4 ps, its own paths have 83.6 ps, its hold 46.1 ps and its clock 19.0 ps to the window's edge, left
+   timing after   setup slow 2.8 fast 174.1  hold slow 30.1 fast 6.1  cell pins over 300 ps 0, clock pins over 62 ps 4
+   level revati_qm after final
+   slow  setup wns     8.8 tns       0.0   hold wns    31.0 tns      0.0
+   fast  setup wns   189.1 tns       0.0   hold wns     6.1 tns      0.0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-24
+     - top-25
+   * - Sign-off setup at SS / hold at FF
+     - +3.1 / +8.0 ps
+     - +8.8 / +6.1 ps
+   * - Port registers from the mean at SS / clock slew at TT
+     - 30.2 ps / 56.8 ps
+     - 41.0 ps / 56.5 ps
+   * - Sign-off verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - Flat timing setup at SS / hold at FF
+     - -6.7 / +1.1 ps (FAIL)
+     - +8.0 / +4.5 ps (PASS)
+   * - Port budgets
+     - 7 groups miss
+     - 7 groups miss (``wq_pop`` 777.8 ps against 450)
+   * - Idle power, top alone / whole design
+     - 37.69% / 11.98%
+     - 37.60% / 11.98%
+   * - Scan shift, 11 chains / SLVT share
+     - PASS / 9.29%
+     - PASS (908 s) / 9.54%
+   * - Cell area
+     - 5,860 um2
+     - 5,865 um2
+
+With the margins the worst flat path at SS lies inside a bank (``u_bank2``, +8.0 ps), and the worst
+flat hold path is a bank output into the page allocator (``alloc_page[0]`` into ``hold_page_q``,
++4.5 ps). The skew buffer that the timing step put on ``head_takes_q[121]`` left that register 41.0
+ps from the mean, inside the 45 ps that the stage allows. Top-25 is the layout of record. Its
+first sign-off run, in a second checkout of commit 4dd87b9, gave SIGNOFF PASS with 28 checks, the
+lock check having no locked limits to compare there. The run with ``--record`` in the main
+checkout at commit 62868e1 gave the same figures:
+
+.. code-block:: text
+
+   PASS  slack        72 of 72 items passed
+   PASS  clocks       32 of 32 items passed
+   SIGNOFF PASS revati_qm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+At that commit ``make`` reproduces bank-6's views, netlist and SPEF byte for byte (checked by a
+rerun of the bank's ECO, final and view stages), so the top's stages see the same inputs.
