@@ -94,8 +94,8 @@ paths. Coverage runs in CI. The top's mutant score meets both bars, and each sur
 was traced (`runs/top-gated.rst`). An RTL assertion checks in every bench run that each bank's
 root gate is open whenever the bank has work.
 
-The last CI dry run (commit 4c76ab2, fresh clone on a newly installed machine, empty HOME, beside
-a bank flow run) ended 7 passed, 0 failed in 12 min 37 s.
+The last CI dry run (commit 94292e9, fresh clone, empty HOME) ended 7 passed, 0 failed in
+13 min 53 s. The one before it, of commit 4c76ab2 on a newly installed machine, passed as well.
 
 What is open is listed in `signoff/pending` with its figure. Two own checks fail on top-25:
 
