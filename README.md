@@ -54,8 +54,8 @@ No RTL change was needed for it.
 |---|---|---|---|
 | Sustained enqueue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,996 | bench `+test=workload`, top-25 sign-off, 62868e1 |
 | Sustained dequeue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,939 | bench `+test=workload`, top-25 sign-off, 62868e1 |
-| Dequeue latency, request to response | 11 cycles | 8 | every bench run, 1687da3 |
-| MBIST run, mode pin to done | 8,000 cycles | 2,619 | bench `+test=mbist`, 1687da3 |
+| Dequeue latency, request to response | 11 cycles | 8 | every bench run; top-25 sign-off, 62868e1 |
+| MBIST run, mode pin to done | 8,000 cycles | 2,619 | bench `+test=mbist`, top-25 sign-off, 62868e1 |
 | Bank setup slack at SS, routed and extracted, all four modes | 0 | +5.8 ps | bank-6 sign-off, 4c76ab2 (bank-5 the same) |
 | Bank hold slack at FF, routed and extracted, all four modes | 0 | +5.1 ps | bank-6 sign-off, 4c76ab2 (bank-5 the same) |
 | Bank port registers from the mean clock arrival | 30 ps | 29.2 ps | bank-6 (flow report), 4c76ab2 |
