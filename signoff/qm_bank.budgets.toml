@@ -6,9 +6,18 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
-name = ["core_rst_n", "wr_*", "wq_pop*", "rd_*", "alloc_*", "free_*", "mbist_*"]
+name = ["core_rst_n"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["wr_*", "wq_pop*", "rd_*", "alloc_*", "free_*"]
 input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.45]
+output_ns = [-0.025, 0.45]
+
+[[timing.port]]
+name = ["mbist_*"]
+input_ns = [0.0, 0.40]
+output_ns = [-0.025, 0.55]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

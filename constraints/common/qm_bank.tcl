@@ -26,8 +26,12 @@ if {![info exists ::writing_views] || !$::writing_views} {
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# Reset from the top's synchronizer, registered once in the bank
-set_input_delay {*}$core -max 400 [get_ports core_rst_n]
+# Outputs change no earlier than 25 ps after the mean edge (the negative minimum output delays),
+# which leaves the top's short paths from the bank pins their hold without buffers.
+
+# Reset from the top's synchronizer, registered once in the bank. The top drives it to every
+# bank and to its own queue state, so its tree takes the larger share.
+set_input_delay {*}$core -max 550 [get_ports core_rst_n]
 set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 
 # Write lanes and credit return
@@ -35,7 +39,7 @@ set write_inputs [get_ports {wr_valid[*] wr_col[*] wr_row[*] wr_data[*] wr_injec
 set_input_delay {*}$core -max 400 $write_inputs
 set_input_delay {*}$core -min 0 $write_inputs
 set_output_delay {*}$core -max 450 [get_ports {wq_pop[*]}]
-set_output_delay {*}$core -min 0 [get_ports {wq_pop[*]}]
+set_output_delay {*}$core -min -25 [get_ports {wq_pop[*]}]
 
 # Row read
 set read_inputs [get_ports {rd_valid rd_row[*]}]
@@ -43,7 +47,7 @@ set read_outputs [get_ports {rd_data_valid rd_data[*] rd_corrected[*] rd_uncorre
 set_input_delay {*}$core -max 400 $read_inputs
 set_input_delay {*}$core -min 0 $read_inputs
 set_output_delay {*}$core -max 450 $read_outputs
-set_output_delay {*}$core -min 0 $read_outputs
+set_output_delay {*}$core -min -25 $read_outputs
 
 # Pages
 set page_inputs [get_ports {alloc_req free_valid free_page[*]}]
@@ -51,15 +55,15 @@ set page_outputs [get_ports {alloc_grant alloc_page[*]}]
 set_input_delay {*}$core -max 400 $page_inputs
 set_input_delay {*}$core -min 0 $page_inputs
 set_output_delay {*}$core -max 450 $page_outputs
-set_output_delay {*}$core -min 0 $page_outputs
+set_output_delay {*}$core -min -25 $page_outputs
 
 # Memory BIST
 set mbist_inputs [get_ports {mbist_en mbist_start mbist_sel[*]}]
 set mbist_outputs [get_ports {mbist_done mbist_fail mbist_result[*]}]
 set_input_delay {*}$core -max 400 $mbist_inputs
 set_input_delay {*}$core -min 0 $mbist_inputs
-set_output_delay {*}$core -max 450 $mbist_outputs
-set_output_delay {*}$core -min 0 $mbist_outputs
+set_output_delay {*}$core -max 550 $mbist_outputs
+set_output_delay {*}$core -min -25 $mbist_outputs
 
 # Scan chains: the top's fifth of the period plus its route to the bank
 set scan_share [expr {0.2 * [get_property [get_clocks core_clk] period]}]
