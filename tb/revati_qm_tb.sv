@@ -835,10 +835,12 @@ module revati_qm_tb;
     wait_cycles(2);
   endtask
 
+  // Egress runs while the ingress finishes, because a set for a queue at its limit waits for
+  // the dequeue side to make room.
   task automatic drain(input int timeout);
     int waited;
-    stop_ingress(timeout);
     deq_mode = DEQ_DRAIN;
+    stop_ingress(timeout);
     waited = 0;
     while (!model_empty()) begin
       @(posedge core_clk);

@@ -31,6 +31,7 @@ module qm_deq_ctrl import qm_pkg::*; (
   input  logic [19:0]   tail_upd_queue,
   input  logic [31:0]   tail_upd_pos,
   output logic [255:0]  head_pos,
+  output logic          head_moving,
 
   // page table reads
   output logic          pt_rd_valid,
@@ -83,6 +84,9 @@ module qm_deq_ctrl import qm_pkg::*; (
   end
 
   assign deq_req_ready = ready_q & state_rst_n;
+
+  // a head position can change only at the edge that ends a head stage with a request
+  assign head_moving = req_valid_q;
 
   // head stage and crossbar register
   logic [127:0] tail_slot;
@@ -143,6 +147,7 @@ module qm_deq_ctrl import qm_pkg::*; (
   qm_deq_rsp u_rsp (
     .core_clk              (core_clk),
     .rst_n                 (state_rst_n),
+    .test_enable           (test_enable),
     .issue_valid           (issue_valid),
     .issue_queue           (issue_queue),
     .issue_mask            (issue_mask),

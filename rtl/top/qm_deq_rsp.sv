@@ -6,6 +6,7 @@
 module qm_deq_rsp (
   input  logic          core_clk,
   input  logic          rst_n,
+  input  logic          test_enable,
 
   // read leaving the crossbar register
   input  logic          issue_valid,
@@ -42,8 +43,30 @@ module qm_deq_rsp (
   logic [4:0] pipe_queue [STAGES];
   logic [3:0] pipe_mask [STAGES];
   logic [1:0] pipe_bank [STAGES];
+  logic       return_valid;
+
+  // The whole pipeline shares one gate that is open while a read is anywhere in it. With every
+  // valid bit low, the masks and data are already zero and the queue and bank fields are not
+  // read, so no register would change. It opens one cycle into a reset, as the queue rows do.
+  logic reset_hold_q;
+  logic rsp_clk;
+  logic rsp_enable;
 
   always_ff @(posedge core_clk) begin
+    reset_hold_q <= ~rst_n;
+  end
+
+  assign rsp_enable = issue_valid | pipe_valid[0] | pipe_valid[1] | pipe_valid[2] | pipe_valid[3]
+                    | return_valid | deq_rsp_valid | reset_hold_q;
+
+  qm_icg u_rsp_gate (
+    .clk         (core_clk),
+    .enable      (rsp_enable),
+    .test_enable (test_enable),
+    .gated_clk   (rsp_clk)
+  );
+
+  always_ff @(posedge rsp_clk) begin
     if (!rst_n) begin
       pipe_valid[0] <= 1'b0;
       pipe_mask[0] <= '0;
@@ -53,13 +76,13 @@ module qm_deq_rsp (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge rsp_clk) begin
     pipe_queue[0] <= issue_queue;
     pipe_bank[0] <= issue_bank;
   end
 
   for (genvar stage = 1; stage < STAGES; stage++) begin : g_stage
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge rsp_clk) begin
       if (!rst_n) begin
         pipe_valid[stage] <= 1'b0;
         pipe_mask[stage] <= '0;
@@ -69,7 +92,7 @@ module qm_deq_rsp (
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge rsp_clk) begin
       pipe_queue[stage] <= pipe_queue[stage-1];
       pipe_bank[stage] <= pipe_bank[stage-1];
     end
@@ -109,7 +132,6 @@ module qm_deq_rsp (
   end
 
   // return register
-  logic        return_valid;
   logic [4:0]  return_queue;
   logic [3:0]  return_mask;
   logic [1:0]  return_bank;
@@ -117,7 +139,7 @@ module qm_deq_rsp (
   logic [3:0]  return_corrected;
   logic [3:0]  return_error;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge rsp_clk) begin
     if (!rst_n) begin
       return_valid <= 1'b0;
       return_mask <= '0;
@@ -131,7 +153,7 @@ module qm_deq_rsp (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge rsp_clk) begin
     return_queue <= pipe_queue[STAGES-1];
     return_bank <= pipe_bank[STAGES-1];
     for (int lane = 0; lane < 4; lane++) begin
@@ -140,7 +162,7 @@ module qm_deq_rsp (
   end
 
   // response register
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge rsp_clk) begin
     if (!rst_n) begin
       deq_rsp_valid <= 1'b0;
       deq_rsp_queue <= '0;
@@ -161,7 +183,7 @@ module qm_deq_rsp (
   end
 
   // data is cleared with valid, so every response field reads zero while valid is low
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge rsp_clk) begin
     if (!rst_n) begin
       deq_rsp_data <= '0;
     end else begin
@@ -169,7 +191,7 @@ module qm_deq_rsp (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge rsp_clk) begin
     ecc_count_bank <= return_bank;
   end
 

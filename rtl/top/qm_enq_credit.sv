@@ -2,11 +2,14 @@
 module qm_enq_credit import qm_pkg::*; (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
+  input  logic        set_waiting,
   input  logic        send,
   input  logic [47:0] send_count,
   input  logic [15:0] wq_pop,
   output logic [3:0]  bank_open_next,
-  output logic [3:0]  bank_busy
+  output logic [3:0]  bank_busy,
+  output logic        credit_change
 );
 
   // WQ_DEPTH is at most 24
@@ -20,21 +23,55 @@ module qm_enq_credit import qm_pkg::*; (
 
   logic        send_q;
   logic [47:0] count_q;
+  logic [15:0] pop_q;
   logic [15:0] column_open;
   logic [15:0] column_busy;
 
-  // The writes of a set are subtracted one cycle later, so send only loads one register.
+  // The credit return is registered at the top, so the pop pulses cross from the bank pins in a
+  // cycle of their own and the credit add starts from a register. A credit comes back one cycle
+  // later, which only makes the count more cautious.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       send_q <= 1'b0;
+      pop_q <= '0;
     end else begin
       send_q <= send;
+      pop_q <= wq_pop;
     end
   end
 
+  // The gates open one cycle into a reset from this register, as the queue rows do.
+  logic reset_hold_q;
+
   always_ff @(posedge core_clk) begin
+    reset_hold_q <= ~rst_n;
+  end
+
+  // The counts are read only after a send, and a send needs a set waiting in the skid buffers.
+  logic count_clk;
+
+  qm_icg u_count_gate (
+    .clk         (core_clk),
+    .enable      (set_waiting),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     count_q <= send_count;
   end
+
+  // A credit moves only with a send or a pop.
+  logic credit_clk;
+
+  assign credit_change = send_q | (pop_q != '0);
+
+  qm_icg u_credit_gate (
+    .clk         (core_clk),
+    .enable      (credit_change | reset_hold_q),
+    .test_enable (test_enable),
+    .gated_clk   (credit_clk)
+  );
 
   // index 4b+c is column c of bank b
   for (genvar n = 0; n < 16; n++) begin : g_column
@@ -43,9 +80,9 @@ module qm_enq_credit import qm_pkg::*; (
     logic [2:0]             sent;
 
     assign sent = send_q ? count_q[3*n +: 3] : 3'd0;
-    assign credit_next = credit_q - CREDIT_BITS'(sent) + CREDIT_BITS'(wq_pop[n]);
+    assign credit_next = credit_q - CREDIT_BITS'(sent) + CREDIT_BITS'(pop_q[n]);
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge credit_clk) begin
       if (!rst_n) begin
         credit_q <= FULL;
       end else begin

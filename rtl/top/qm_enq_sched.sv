@@ -27,6 +27,7 @@ module qm_enq_sched import qm_pkg::*; (
   output logic [19:0]   tail_upd_queue,
   output logic [31:0]   tail_upd_pos,
   input  logic [255:0]  head_pos,
+  input  logic          head_moving,
 
   // register file
   input  logic [255:0]  queue_limit,
@@ -35,6 +36,7 @@ module qm_enq_sched import qm_pkg::*; (
   input  logic [1:0]    inject_mode,
   output logic          inject_taken,
   output logic [3:0]    limit_hold,
+  input  logic          limit_write,
 
   // next pages from the allocator
   input  logic [1:0]    next_set_request,
@@ -55,6 +57,7 @@ module qm_enq_sched import qm_pkg::*; (
   logic [3:0]  bank_open_next;
   logic [47:0] column_need;
   logic [3:0]  credit_busy;
+  logic        credit_change;
 
   logic        go;
 
@@ -74,6 +77,7 @@ module qm_enq_sched import qm_pkg::*; (
   qm_enq_skid u_skid (
     .core_clk     (core_clk),
     .rst_n        (rst_n),
+    .test_enable  (test_enable),
     .push         (enq_valid & {4{enq_ready}}),
     .push_queue   (enq_queue),
     .push_entry   (enq_entry),
@@ -146,6 +150,42 @@ module qm_enq_sched import qm_pkg::*; (
 
   always_ff @(posedge core_clk) begin
     reset_hold_q <= ~rst_n;
+  end
+
+  // The flags below are computed for the next cycle, so they hold their value until an input
+  // moves: a head row in the skid buffers, a next page set, a credit, a dequeue that moves a
+  // head, a limit write, or the reset. The last two are seen one cycle after they are written.
+  // The flags share one gate on these events.
+  logic head_moved_q;
+  logic limit_moved_q;
+  logic flag_enable;
+  logic flag_clk;
+
+  always_ff @(posedge core_clk) begin
+    head_moved_q <= head_moving;
+    limit_moved_q <= limit_write;
+  end
+
+  assign flag_enable = head_present | (next_set_valid != '0) | credit_change | head_moved_q
+                     | limit_moved_q | reset_hold_q;
+
+  qm_icg u_flag_gate (
+    .clk         (core_clk),
+    .enable      (flag_enable),
+    .test_enable (test_enable),
+    .gated_clk   (flag_clk)
+  );
+
+  // The gate is checked in simulation of the RTL: whenever it is shut, the flags would have
+  // loaded their own value.
+  logic check_armed;
+
+  initial check_armed = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end
   end
 
   // room_q[q][k-1] is set when k more entries keep queue q within its limit, and good_q[q][k-1]
@@ -285,13 +325,25 @@ module qm_enq_sched import qm_pkg::*; (
                           & (bank_open_next[bank_go + 2'd1] | fits_go);
     end
 
-    always_ff @(posedge core_clk) begin
+    logic [3:0] room_next;
+    logic [3:0] good_next;
+
+    assign room_next = step[q] ? room_go : room_hold;
+    assign good_next = step[q] ? good_go : good_hold;
+
+    always_ff @(posedge flag_clk) begin
       if (!rst_n) begin
         room_q[q] <= '0;
         good_q[q] <= '0;
       end else begin
-        room_q[q] <= step[q] ? room_go : room_hold;
-        good_q[q] <= step[q] ? good_go : good_hold;
+        room_q[q] <= room_next;
+        good_q[q] <= good_next;
+      end
+    end
+
+    always @(posedge core_clk) begin
+      if (rst_n && check_armed && !test_enable) begin
+        assert (flag_enable || (room_next == room_q[q] && good_next == good_q[q]));
       end
     end
 
@@ -369,11 +421,14 @@ module qm_enq_sched import qm_pkg::*; (
   qm_enq_credit u_credit (
     .core_clk        (core_clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
+    .set_waiting     (head_present),
     .send            (go),
     .send_count      (column_need),
     .wq_pop          (bank_wq_pop),
     .bank_open_next  (bank_open_next),
-    .bank_busy       (credit_busy)
+    .bank_busy       (credit_busy),
+    .credit_change   (credit_change)
   );
 
   // ECC injection on the lowest lane that writes the chosen bank
@@ -426,6 +481,7 @@ module qm_enq_sched import qm_pkg::*; (
   qm_enq_xbar u_xbar (
     .core_clk    (core_clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .lane_load   (port_valid),
     .lane_valid  (lane_valid),
     .lane_col    (lane_col),

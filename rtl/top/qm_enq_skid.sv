@@ -7,6 +7,7 @@
 module qm_enq_skid (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic [3:0]   push,
   input  logic [19:0]  push_queue,
   input  logic [95:0]  push_entry,
@@ -89,8 +90,25 @@ module qm_enq_skid (
     end
   end
 
-  // row flags
+  // The rows load only while an entry arrives or a row is held. With both rows empty and
+  // nothing arriving, every row register would reload its own value or a don't-care row, so the
+  // gate shuts. It opens one cycle into a reset, as the queue rows do.
+  logic reset_hold_q;
+  logic row_clk;
+
   always_ff @(posedge core_clk) begin
+    reset_hold_q <= ~rst_n;
+  end
+
+  qm_icg u_row_gate (
+    .clk         (core_clk),
+    .enable      (arrival | head_batch_q | spare_batch_q | reset_hold_q),
+    .test_enable (test_enable),
+    .gated_clk   (row_clk)
+  );
+
+  // row flags
+  always_ff @(posedge row_clk) begin
     if (!rst_n) begin
       head_batch_q <= 1'b0;
       spare_batch_q <= 1'b0;
@@ -114,7 +132,7 @@ module qm_enq_skid (
   end
 
   // row contents
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge row_clk) begin
     if (head_from_spare) begin
       head_queue_q <= spare_queue_q;
       head_entry_q <= spare_entry_q;

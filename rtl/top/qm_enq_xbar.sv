@@ -2,6 +2,7 @@
 module qm_enq_xbar (
   input  logic         core_clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic [3:0]   lane_load,
   input  logic [15:0]  lane_valid,
   input  logic [7:0]   lane_col,
@@ -20,8 +21,24 @@ module qm_enq_xbar (
   logic [95:0] data_q;
   logic [7:0]  inject_q;
 
-  // valid per bank and lane
+  // The crossbar loads only while a head row offers entries, and the valid bits need one more
+  // edge to clear. It opens one cycle into a reset, as the queue rows do.
+  logic reset_hold_q;
+  logic lane_clk;
+
   always_ff @(posedge core_clk) begin
+    reset_hold_q <= ~rst_n;
+  end
+
+  qm_icg u_lane_gate (
+    .clk         (core_clk),
+    .enable      ((lane_load != '0) | (wr_valid != '0) | reset_hold_q),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clk)
+  );
+
+  // valid per bank and lane
+  always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       wr_valid <= '0;
     end else begin
@@ -33,7 +50,7 @@ module qm_enq_xbar (
   // valid bit is set takes it. A lane loads while its port holds an entry, so an idle lane
   // does not toggle.
   for (genvar i = 0; i < 4; i++) begin : g_lane
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge lane_clk) begin
       if (lane_load[i]) begin
         col_q[2*i +: 2] <= lane_col[2*i +: 2];
         row_q[9*i +: 9] <= lane_row[9*i +: 9];

@@ -6,6 +6,7 @@
 module qm_page_alloc (
   input  logic          core_clk,
   input  logic          rst_n,
+  input  logic          test_enable,
 
   // tail state
   input  logic [127:0]  tail_slot,
@@ -52,6 +53,30 @@ module qm_page_alloc (
 
   assign pending = ~tail_next_valid & ~in_flight_q;
 
+  // Candidates, requests in flight and the holding entries change only while some queue is
+  // pending, a candidate or request is open, or a bank has yet to grant. In steady traffic and
+  // when idle every queue holds its next page, and the gate shuts. It opens one cycle into a
+  // reset, as the queue rows do.
+  logic        reset_hold_q;
+  logic        alloc_clk;
+  logic        alloc_enable;
+  logic [3:0]  requesting_q;
+  logic [3:0]  candidate_any;
+
+  always_ff @(posedge core_clk) begin
+    reset_hold_q <= ~rst_n;
+  end
+
+  assign alloc_enable = (pending != '0) | (candidate_any != '0) | (in_flight_q != '0) | (requesting_q != '0)
+                      | reset_hold_q;
+
+  qm_icg u_alloc_gate (
+    .clk         (core_clk),
+    .enable      (alloc_enable),
+    .test_enable (test_enable),
+    .gated_clk   (alloc_clk)
+  );
+
   // wanted slot and its bank
   for (genvar q = 0; q < 32; q++) begin : g_queue
     assign wanted_slot[q] = tail_slot[4*q +: 4] + 4'd1;
@@ -59,7 +84,6 @@ module qm_page_alloc (
   end
 
   // per-bank request and holding entry
-  logic [3:0]  requesting_q;
   logic [3:0]  granted_q;
   logic [4:0]  hold_queue_q [4];
   logic [6:0]  hold_page_q [4];
@@ -79,7 +103,9 @@ module qm_page_alloc (
     // The candidates are registered to keep the arbiter off the tail-state paths. A stale
     // vector is safe: a queue leaves it only by being issued here, and this bank issues
     // again only after its grant and page-table write.
-    always_ff @(posedge core_clk) begin
+    assign candidate_any[b] = candidate_q != '0;
+
+    always_ff @(posedge alloc_clk) begin
       if (!rst_n) begin
         candidate_q <= '0;
       end else begin
@@ -116,12 +142,10 @@ module qm_page_alloc (
         requesting_q[b] <= 1'b0;
         granted_q[b] <= 1'b0;
         alloc_req[b] <= 1'b0;
-        last_q <= 5'd31;
       end else begin
         alloc_req[b] <= issue[b];
         if (issue[b]) begin
           requesting_q[b] <= 1'b1;
-          last_q <= pick_index;
         end else if (alloc_grant[b]) begin
           requesting_q[b] <= 1'b0;
           granted_q[b] <= 1'b1;
@@ -131,7 +155,15 @@ module qm_page_alloc (
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge alloc_clk) begin
+      if (!rst_n) begin
+        last_q <= 5'd31;
+      end else if (issue[b]) begin
+        last_q <= pick_index;
+      end
+    end
+
+    always_ff @(posedge alloc_clk) begin
       if (issue[b]) begin
         hold_queue_q[b] <= pick_index;
       end
@@ -208,7 +240,7 @@ module qm_page_alloc (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge alloc_clk) begin
     if (!rst_n) begin
       in_flight_q <= '0;
     end else begin

@@ -19,6 +19,7 @@ module qm_regfile import qm_pkg::*; (
 
   // enqueue side
   output logic [255:0]  queue_limit,
+  output logic          limit_write,
   output logic          inject_arm,
   output logic [1:0]    inject_bank,
   output logic [1:0]    inject_mode,
@@ -132,8 +133,19 @@ module qm_regfile import qm_pkg::*; (
     end
   end
 
+  // The access registers load only in the steps of a transfer, so they share a gate that is
+  // open from the synchronized request to the response. None of them has a reset.
+  logic access_clk;
+
+  qm_icg u_access_gate (
+    .clk         (core_clk),
+    .enable      (req_sync | (state == ACCESS) | (state == RESPOND)),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
   // the fabric side holds these still while req is high
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge access_clk) begin
     if (state == IDLE && req_sync) begin
       access_write <= bridge_write;
       access_addr <= bridge_addr;
@@ -143,7 +155,7 @@ module qm_regfile import qm_pkg::*; (
 
   assign access_perform = state == ACCESS;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge access_clk) begin
     if (state == RESPOND) begin
       bridge_rdata <= read_value;
     end
@@ -181,6 +193,7 @@ module qm_regfile import qm_pkg::*; (
   assign sel_pt_result = word[9:1] == 9'h050;
 
   assign write_strobe = access_perform & access_write;
+  assign limit_write = write_strobe & sel_limit;
 
   // MBIST start
   always_ff @(posedge core_clk) begin
@@ -320,7 +333,7 @@ module qm_regfile import qm_pkg::*; (
   logic [7:0] count_selected;
   logic [8:0] result_selected;
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge access_clk) begin
     if (access_perform) begin
       limit_selected <= queue_limit[8*index32 +: 8];
       count_selected <= queue_count[8*index32 +: 8];

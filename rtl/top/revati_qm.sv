@@ -93,6 +93,8 @@ module revati_qm import qm_pkg::*; (
   logic [19:0]   tail_upd_queue;
   logic [31:0]   tail_upd_pos;
   logic [255:0]  head_pos;
+  logic          head_moving;
+  logic          limit_write;
   logic [255:0]  queue_limit;
   logic          inject_arm;
   logic [1:0]    inject_bank;
@@ -129,7 +131,9 @@ module revati_qm import qm_pkg::*; (
     .tail_upd_queue  (tail_upd_queue),
     .tail_upd_pos    (tail_upd_pos),
     .head_pos        (head_pos),
+    .head_moving     (head_moving),
     .queue_limit     (queue_limit),
+    .limit_write     (limit_write),
     .inject_arm      (inject_arm),
     .inject_bank     (inject_bank),
     .inject_mode     (inject_mode),
@@ -181,6 +185,7 @@ module revati_qm import qm_pkg::*; (
   qm_page_alloc u_page_alloc (
     .core_clk        (core_clk),
     .rst_n           (queue_rst_n),
+    .test_enable     (scan_en),
     .tail_slot       (tail_slot),
     .tail_page       (tail_page),
     .tail_next_valid (tail_next_valid),
@@ -256,6 +261,7 @@ module revati_qm import qm_pkg::*; (
     .tail_upd_queue        (tail_upd_queue),
     .tail_upd_pos          (tail_upd_pos),
     .head_pos              (head_pos),
+    .head_moving           (head_moving),
     .pt_rd_valid           (pt_rd_valid),
     .pt_rd_queue           (pt_rd_queue),
     .pt_rd_slot            (pt_rd_slot),
@@ -324,6 +330,7 @@ module revati_qm import qm_pkg::*; (
     .bridge_rdata        (bridge_rdata),
     .bridge_core_reset   (bridge_core_reset),
     .queue_limit         (queue_limit),
+    .limit_write         (limit_write),
     .inject_arm          (inject_arm),
     .inject_bank         (inject_bank),
     .inject_mode         (inject_mode),
