@@ -166,16 +166,24 @@ must hold the remaining offset between the bank's registers and its own within 5
      - Budget
      - Split
    * - Inputs ``wr_*``, ``rd_valid``, ``rd_row``, ``alloc_req``, ``free_*``, ``mbist_en``,
-       ``mbist_start``, ``mbist_sel``, ``core_rst_n``
+       ``mbist_start``, ``mbist_sel``
      - input delay 400 ps
      - The top needs about 296 ps (clock to output 90, wire 156, early bank clock 50), and the
        bank keeps 570 ps after 30 ps uncertainty.
+   * - Input ``core_rst_n``
+     - input delay 550 ps
+     - The top drives one reset to the four banks and to its own queue state, and that tree took
+       455 ps on top-25. The bank registers it once next to the pin and keeps 420 ps.
    * - Outputs ``rd_data_valid``, ``rd_data``, ``rd_corrected``, ``rd_uncorrectable``,
-       ``wq_pop``, ``alloc_grant``, ``alloc_page``, ``mbist_done``, ``mbist_fail``,
-       ``mbist_result``
-     - output delay 450 ps
-     - The top needs about 391 ps (wire 156, response select or credit add 100, setup 35, late
-       bank clock 100), and the bank keeps 520 ps from its output register.
+       ``wq_pop``, ``alloc_grant``, ``alloc_page``
+     - output delay 450 ps, minimum -25 ps
+     - The top needs about 391 ps (wire 156, response select 100, setup 35, late bank clock 100),
+       and the bank keeps 520 ps from its output register. The top registers ``wq_pop`` before
+       the credit add.
+   * - Outputs ``mbist_done``, ``mbist_fail``, ``mbist_result``
+     - output delay 550 ps, minimum -25 ps
+     - The top collects four banks' results in the MBIST sequencer at the spine centre (487 ps on
+       top-25), and the bank keeps 420 ps from its output register.
    * - ``scan_in`` and ``scan_out``
      - 500 and 550 ps (2,300 and 2,350 ps in shift)
      - The top's 20% of the period plus up to 200 um of route from the south edge.
@@ -183,8 +191,11 @@ must hold the remaining offset between the bank's registers and its own within 5
      - none
      - Constant in each mode by case analysis.
 
-All minimum delays are 0. The top, not the bank, repairs hold across the boundary, because it
-times these paths through the bank's model with the real clock offset. Bank inputs are taken as
+Minimum input delays are 0. Each bank output must stay unchanged until 25 ps after the mean
+clock edge (a minimum output delay of -25 ps), which the bank meets without buffers because its
+outputs leave from registers through an output buffer. The top's short paths from the bank pins
+then need no hold buffers of their own. Beyond that, the top, not the bank, repairs hold across
+the boundary, because it times these paths through the bank's model with the real clock offset. Bank inputs are taken as
 driven by a BUFx4 and bank outputs as loaded with 4 fF, a repeater that the top places next to
 the pin. The budgets are a plan for each level's own closure. The final check is flat timing
 across both levels with extracted parasitics, which decides wherever the split was wrong.

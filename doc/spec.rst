@@ -207,7 +207,8 @@ Credits
 
 There are 16 credit counters, one per bank column, each reset to ``WQ_DEPTH``. The counting is
 exact: a write sent to a column takes one credit, and each ``wq_pop`` pulse of that column gives
-one back. The check is coarser, because counting a set's writes per column would lengthen the
+one back. The pulses are registered at the top before they are counted, because the pin sits up
+to 125 um from the counters and the count feeds the open flags below in the same cycle. The check is coarser, because counting a set's writes per column would lengthen the
 scheduler loop. A set goes ahead only if every bank that it writes has at least four free places
 in each of its four columns after every earlier set, which covers the worst case of all four
 entries in one column. When a queue's entries run past the end of its tail page, the bank of the
@@ -223,10 +224,10 @@ on average. A column's macro can pop once in every cycle in which its bank is no
 dequeue side reads about one row a cycle spread over four banks, so a macro is free for pops in
 about three cycles out of four, and the write queue runs at 0.225 / 0.75 = 0.3 of its rate.
 
-The credit loop is about five cycles: schedule in *s*, bank port in *s* + 1, push at the end of
-*s* + 2, first pop in *s* + 3, pulse back and counted by *s* + 5. A column fed one write every
-cycle therefore needs about five credits above the threshold of eight. The planned 16 leave
-eight, which also absorb a burst in which all four ports hit one column (net three more entries
+The credit loop is about six cycles: schedule in *s*, bank port in *s* + 1, push at the end of
+*s* + 2, first pop in *s* + 3, pulse in the top's register in *s* + 5 and counted by *s* + 6. A
+column fed one write every cycle therefore needs about six credits above the threshold of eight.
+The planned 16 leave eight, which also absorb a burst in which all four ports hit one column (net three more entries
 a cycle) for about two cycles. At the smallest allowed depth of 8 a bank opens only with its
 write queues empty, which the average of about 1.1 writes in flight per column allows often, but
 a burst holds the ports. The workload run measures the rate at the planned depth.
@@ -575,8 +576,42 @@ enable, so the gates are open from the second cycle of a reset until one cycle a
 reset itself would reach the gates through the whole reset tree, and a gate's clock arrives about
 200 ps ahead of the registers behind it, which left its enable no time. The update stages have
 no reset and load only while an update is in them, and their contents are read only behind a
-valid bit. The enables come from registers through a compare and an OR. The scheduler's room and
-limit flags follow the head positions every cycle and stay on the free clock.
+valid bit. The enables come from registers through a compare and an OR.
+
+The datapath registers of the top have gates of their own, so that an idle top clocks little
+more than its synchronizers and state machines. The table gives each gate's enable. With the
+enable low, every register behind the gate would have loaded its own value, or a value that is
+read only behind a valid bit that is low.
+
+.. list-table:: Datapath clock gates at the top
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Registers
+     - Enable
+   * - Skid buffer rows
+     - An entry arriving on any port, or either row holding a set
+   * - Queue room and limit flags
+     - A set in the skid buffers, a next page set, a credit moving, a head position written in
+       the cycle before, or a limit written in the cycle before
+   * - Credit counters
+     - A send in the cycle before, or a pop in the pop register
+   * - Column counts of the last set
+     - A set in the skid buffers
+   * - Crossbar register
+     - A set in the skid buffers, or a write valid still set
+   * - Response pipeline, except the two valid bits of the response register
+     - A read valid anywhere from the crossbar register to the response register
+   * - Page allocator candidates, requests in flight and holding entries
+     - A queue pending for a page, a candidate, a request in flight, or a bank yet to grant
+   * - Register file access and read data
+     - A synchronized request, or the access and response steps of a transfer
+
+The flags are the only registers whose inputs move without a valid bit of their own. They are
+computed for the next cycle, so they change only when one of the listed events moves an input,
+and an assertion in the RTL checks in simulation that a shut gate never hides a change. Except
+for the skid rows, whose enable takes the arriving valid bits straight from the pins, every
+enable comes from registers. Each of these gates also opens from the module's reset register.
 
 ``core_clk`` enters at the north end of the spine and runs down to the clock root at the spine
 centre, where the four bank gates sit next to each other. Each gated clock leaves the centre
@@ -595,9 +630,10 @@ cycle after the reset or the re-initialisation ends. Because the synchronizer ta
 transfers in the two cycles before the synchronized reset takes effect are accepted and then
 cleared by it. The interface specification states this for each domain.
 
-The response register resets its data together with its valid bit, and the return register
-already zeroes the lanes outside the mask, so the mask, error and data fields read zero whenever
-``deq_rsp_valid`` is low.
+The response register's mask, error and data fields leave through an AND with
+``deq_rsp_valid``, whose register resets at the first edge of a reset, so they read zero whenever
+``deq_rsp_valid`` is low, also in the cycles before the response pipeline's gate opens for the
+reset. The return register already zeroes the lanes outside the mask.
 
 The banks take the top's synchronized core reset, ORed with the MBIST re-initialisation, and
 register it once before use, which gives the partition a register at its reset port.

@@ -1,9 +1,9 @@
 name,figure,value
 qm_bank,bench_deq_latency_cycles,8
-qm_bank,bench_deq_per_kcycle,3939
-qm_bank,bench_enq_per_kcycle,3996
-qm_bank,bench_idle_end_ns,15565
-qm_bank,bench_idle_start_ns,12565
+qm_bank,bench_deq_per_kcycle,3942
+qm_bank,bench_enq_per_kcycle,3999
+qm_bank,bench_idle_end_ns,15562
+qm_bank,bench_idle_start_ns,12562
 qm_bank,bench_load_end_ns,11542
 qm_bank,bench_load_start_ns,1542
 qm_bank,bench_mbist_cycles,2619
@@ -12,13 +12,13 @@ qm_bank,core_area_um2,12151.3
 qm_bank,die_area_um2,12632.8
 qm_bank,excepted_endpoints,0
 qm_bank,exceptions,8
-qm_bank,hold_slack_ns,0.005128
+qm_bank,hold_slack_ns,0.005601
 qm_bank,period_ns,1
-qm_bank,power_mw,38.4601
-qm_bank,setup_slack_ns,0.005777
+qm_bank,power_mw,38.4726
+qm_bank,setup_slack_ns,0.005018
 qm_bank,synth_cells,24811
 qm_bank,timed_endpoints,33416
-qm_bank,wire_length_um,238424
+qm_bank,wire_length_um,238504
 revati_qm,bench_deq_latency_cycles,8
 revati_qm,bench_deq_per_kcycle,3939
 revati_qm,bench_enq_per_kcycle,3996

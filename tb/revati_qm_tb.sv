@@ -1019,6 +1019,8 @@ module revati_qm_tb;
     longint enq_start;
     longint deq_start;
     longint window;
+    longint idle_edges;
+    longint idle_accesses;
     power_on_reset();
     enq_queue_set = '1;
     enq_rate = 100;
@@ -1039,9 +1041,21 @@ module revati_qm_tb;
     check_counts();
     wait_cycles(50);
     print_figure("idle_start_ns", longint'($realtime));
+    idle_edges = qm_sram_fault_pkg::bank_macro_edges;
+    idle_accesses = qm_sram_fault_pkg::macro_accesses;
     wait_cycles(3000);
     print_figure("idle_end_ns", longint'($realtime));
     if (nonempty != 0) fail("nonempty set in the idle window");
+
+    // With no traffic the root gates hold every bank's clock, and no macro is enabled.
+    if (qm_sram_fault_pkg::bank_macro_edges != idle_edges) begin
+      fail($sformatf("bank clocks ran in the idle window (%0d macro clock edges)",
+                     qm_sram_fault_pkg::bank_macro_edges - idle_edges));
+    end
+    if (qm_sram_fault_pkg::macro_accesses != idle_accesses) begin
+      fail($sformatf("macros enabled in the idle window (%0d accesses)",
+                     qm_sram_fault_pkg::macro_accesses - idle_accesses));
+    end
   endtask
 
   // Pages go out lowest first, so from a core reset a bank hands out its pages in order while

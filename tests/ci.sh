@@ -34,6 +34,7 @@ verdict() {
 }
 
 step lock signoff lock
+step rtl_assert bash tests/rtl_assert/run.sh build/ci/rtl_assert
 step top_function verdict "$out/top_function.log" signoff/revati_qm.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci/top_function
 step bank_flow make --no-print-directory -f flow/flow.mk LEVEL=qm_bank NUM_CORES=8 gpl
 step bank_floorplan_check make --no-print-directory -f flow/flow.mk LEVEL=qm_bank NUM_CORES=8 check-gpl

@@ -44,6 +44,7 @@ step bank_signoff signed_off "$out/bank_signoff.log" signoff/qm_bank.toml -j "$c
 step top_signoff signed_off "$out/top_signoff.log" signoff/revati_qm.toml -j "$cores" --out build/signoff/revati_qm
 
 # own checks
+step rtl_assert bash tests/rtl_assert/run.sh "$out/rtl_assert"
 step reset_x bash tests/reset_x/run.sh "$out/reset_x"
 step vt_bank openroad -python -no_splash -no_init tests/vt_share.py build/qm_bank/final.odb
 step vt_top openroad -python -no_splash -no_init tests/vt_share.py build/revati_qm/final.odb

@@ -162,34 +162,35 @@ module qm_deq_rsp (
   end
 
   // response register
-  always_ff @(posedge rsp_clk) begin
+  // The two valid bits stay on the free clock and reset at the first edge of a reset, and the
+  // fields leave through an AND with valid, so they read zero while valid is low from the start
+  // of a reset, before the gate has opened for the rest of the register.
+  logic [3:0]  rsp_mask_q;
+  logic [3:0]  rsp_error_q;
+  logic [95:0] rsp_data_q;
+
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       deq_rsp_valid <= 1'b0;
-      deq_rsp_queue <= '0;
-      deq_rsp_mask <= '0;
-      deq_rsp_error <= '0;
       ecc_count_valid <= 1'b0;
-      ecc_corr_count <= '0;
-      ecc_uncorr_count <= '0;
     end else begin
       deq_rsp_valid <= return_valid;
-      deq_rsp_queue <= return_queue;
-      deq_rsp_mask <= return_mask;
-      deq_rsp_error <= return_error;
       ecc_count_valid <= return_valid && (return_corrected != '0 || return_error != '0);
-      ecc_corr_count <= 3'(return_corrected[0]) + 3'(return_corrected[1]) + 3'(return_corrected[2]) + 3'(return_corrected[3]);
-      ecc_uncorr_count <= 3'(return_error[0]) + 3'(return_error[1]) + 3'(return_error[2]) + 3'(return_error[3]);
     end
   end
 
-  // data is cleared with valid, so every response field reads zero while valid is low
   always_ff @(posedge rsp_clk) begin
-    if (!rst_n) begin
-      deq_rsp_data <= '0;
-    end else begin
-      deq_rsp_data <= return_data;
-    end
+    deq_rsp_queue <= return_queue;
+    rsp_mask_q <= return_mask;
+    rsp_error_q <= return_error;
+    rsp_data_q <= return_data;
+    ecc_corr_count <= 3'(return_corrected[0]) + 3'(return_corrected[1]) + 3'(return_corrected[2]) + 3'(return_corrected[3]);
+    ecc_uncorr_count <= 3'(return_error[0]) + 3'(return_error[1]) + 3'(return_error[2]) + 3'(return_error[3]);
   end
+
+  assign deq_rsp_mask = rsp_mask_q & {4{deq_rsp_valid}};
+  assign deq_rsp_error = rsp_error_q & {4{deq_rsp_valid}};
+  assign deq_rsp_data = rsp_data_q & {96{deq_rsp_valid}};
 
   always_ff @(posedge rsp_clk) begin
     ecc_count_bank <= return_bank;

@@ -155,7 +155,9 @@ module qm_enq_sched import qm_pkg::*; (
   // The flags below are computed for the next cycle, so they hold their value until an input
   // moves: a head row in the skid buffers, a next page set, a credit, a dequeue that moves a
   // head, a limit write, or the reset. The last two are seen one cycle after they are written.
-  // The flags share one gate on these events.
+  // The flags share one gate on these events. A next page is set only while the allocator
+  // requests a page-table write, and the request comes from registers where the set waits for
+  // the page table's read port, so the enable takes the request.
   logic head_moved_q;
   logic limit_moved_q;
   logic flag_enable;
@@ -166,7 +168,7 @@ module qm_enq_sched import qm_pkg::*; (
     limit_moved_q <= limit_write;
   end
 
-  assign flag_enable = head_present | (next_set_valid != '0) | credit_change | head_moved_q
+  assign flag_enable = head_present | (next_set_request != '0) | credit_change | head_moved_q
                      | limit_moved_q | reset_hold_q;
 
   qm_icg u_flag_gate (

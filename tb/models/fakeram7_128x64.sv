@@ -25,6 +25,7 @@ module fakeram7_128x64 (
   always @(posedge clk) begin : access
     logic [63:0] word;
     if (ce_in) begin
+      qm_sram_fault_pkg::macro_accesses++;
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end

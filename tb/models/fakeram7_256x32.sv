@@ -22,9 +22,14 @@ module fakeram7_256x32 (
 
   // A write replaces the word, and the read port returns the old word in the same cycle. The
   // stuck bit is applied to the word read, as a cell stuck at one value would be.
+  always @(posedge clk) begin
+    qm_sram_fault_pkg::bank_macro_edges++;
+  end
+
   always @(posedge clk) begin : access
     logic [31:0] word;
     if (ce_in) begin
+      qm_sram_fault_pkg::macro_accesses++;
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end

@@ -8,6 +8,11 @@ package qm_sram_fault_pkg;
   int    stuck_bit = 0;
   bit    stuck_value = 1'b0;
 
+  // Activity counts for the bench's idle check: clock edges at the bank macros, and cycles with
+  // chip enable at any macro.
+  longint bank_macro_edges = 0;
+  longint macro_accesses = 0;
+
   // The path given is the RTL one. A flattened netlist escapes the names below a partition and
   // can put a u_ in front of them, so each macro keeps its own path without escapes and compares
   // it with that prefix allowed at one level.
