@@ -589,8 +589,8 @@ read only behind a valid bit that is low.
 
    * - Registers
      - Enable
-   * - Skid buffer rows
-     - An entry arriving on any port, or either row holding a set
+   * - Skid buffer spare row
+     - Either row holding a set
    * - Queue room and limit flags
      - A set in the skid buffers, a next page set, a credit moving, a head position written in
        the cycle before, or a limit written in the cycle before
@@ -609,9 +609,15 @@ read only behind a valid bit that is low.
 
 The flags are the only registers whose inputs move without a valid bit of their own. They are
 computed for the next cycle, so they change only when one of the listed events moves an input,
-and an assertion in the RTL checks in simulation that a shut gate never hides a change. Except
-for the skid rows, whose enable takes the arriving valid bits straight from the pins, every
-enable comes from registers. Each of these gates also opens from the module's reset register.
+and an assertion in the RTL checks in simulation that a shut gate never hides a change. Every
+enable comes from registers, and each of these gates also opens from the module's reset register.
+
+The head row of the skid buffers has no gate. When it is empty it must take an arriving set in
+the same cycle, so its enable would have to come from the enqueue pins. A gate's clock pin sits
+about 200 ps earlier in the tree than the registers behind it and the gate needs about 70 ps of
+setup at SS, so that enable would have to cross from the west pins to the spine within about
+250 ps of the 450 ps input delay. The spare row is only read once a set has moved into it, which
+needs a head row, so its gate opens on the two row flags alone.
 
 ``core_clk`` enters at the north end of the spine and runs down to the clock root at the spine
 centre, where the four bank gates sit next to each other. Each gated clock leaves the centre

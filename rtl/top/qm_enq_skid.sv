@@ -90,30 +90,31 @@ module qm_enq_skid (
     end
   end
 
-  // The rows load only while an entry arrives or a row is held. With both rows empty and
-  // nothing arriving, every row register would reload its own value or a don't-care row, so the
-  // gate shuts. It opens one cycle into a reset, as the queue rows do.
+  // Only the spare row is gated. Its content counts only once spare_load has set spare_batch_q,
+  // and that needs a head row, so the gate opens on registered flags alone. The head row takes an
+  // arrival in the same cycle when it is empty, and a gate enable from the enqueue pins would
+  // have to reach an early gate clock within the input budget, so the head row stays on the
+  // free-running clock.
   logic reset_hold_q;
-  logic row_clk;
+  logic spare_clk;
 
   always_ff @(posedge core_clk) begin
     reset_hold_q <= ~rst_n;
   end
 
-  qm_icg u_row_gate (
+  qm_icg u_spare_gate (
     .clk         (core_clk),
-    .enable      (arrival | head_batch_q | spare_batch_q | reset_hold_q),
+    .enable      (head_batch_q | spare_batch_q | reset_hold_q),
     .test_enable (test_enable),
-    .gated_clk   (row_clk)
+    .gated_clk   (spare_clk)
   );
 
   // row flags
-  always_ff @(posedge row_clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       head_batch_q <= 1'b0;
       spare_batch_q <= 1'b0;
       head_valid_q <= '0;
-      spare_valid_q <= '0;
       head_takes_q <= '0;
     end else begin
       head_batch_q <= head_batch_next;
@@ -125,14 +126,19 @@ module qm_enq_skid (
         head_valid_q <= push;
         head_takes_q <= push_takes;
       end
-      if (spare_fill) begin
-        spare_valid_q <= push;
-      end
+    end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    if (!rst_n) begin
+      spare_valid_q <= '0;
+    end else if (spare_fill) begin
+      spare_valid_q <= push;
     end
   end
 
   // row contents
-  always_ff @(posedge row_clk) begin
+  always_ff @(posedge core_clk) begin
     if (head_from_spare) begin
       head_queue_q <= spare_queue_q;
       head_entry_q <= spare_entry_q;
@@ -140,6 +146,9 @@ module qm_enq_skid (
       head_queue_q <= push_queue;
       head_entry_q <= push_entry;
     end
+  end
+
+  always_ff @(posedge spare_clk) begin
     if (spare_fill) begin
       spare_queue_q <= push_queue;
       spare_entry_q <= push_entry;
