@@ -8,6 +8,8 @@ module fakeram7_128x64 (
   input             ce_in
 );
 
+  import qm_sram_fault_pkg::count_access;
+
   logic [63:0] memory [128];
   string       path;
   string       matched_path;
@@ -25,7 +27,7 @@ module fakeram7_128x64 (
   always @(posedge clk) begin : access
     logic [63:0] word;
     if (ce_in) begin
-      qm_sram_fault_pkg::macro_accesses++;
+      count_access();
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end

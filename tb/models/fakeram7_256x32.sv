@@ -8,6 +8,9 @@ module fakeram7_256x32 (
   input             ce_in
 );
 
+  import qm_sram_fault_pkg::count_bank_edge;
+  import qm_sram_fault_pkg::count_access;
+
   logic [31:0] memory [256];
   string       path;
   string       matched_path;
@@ -23,13 +26,13 @@ module fakeram7_256x32 (
   // A write replaces the word, and the read port returns the old word in the same cycle. The
   // stuck bit is applied to the word read, as a cell stuck at one value would be.
   always @(posedge clk) begin
-    qm_sram_fault_pkg::bank_macro_edges++;
+    count_bank_edge();
   end
 
   always @(posedge clk) begin : access
     logic [31:0] word;
     if (ce_in) begin
-      qm_sram_fault_pkg::macro_accesses++;
+      count_access();
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end

@@ -13,6 +13,16 @@ package qm_sram_fault_pkg;
   longint bank_macro_edges = 0;
   longint macro_accesses = 0;
 
+  // Icarus takes neither an assignment to a package variable nor a scoped void call from a
+  // module, so the models import these counters.
+  function automatic void count_bank_edge();
+    bank_macro_edges = bank_macro_edges + 1;
+  endfunction
+
+  function automatic void count_access();
+    macro_accesses = macro_accesses + 1;
+  endfunction
+
   // The path given is the RTL one. A flattened netlist escapes the names below a partition and
   // can put a u_ in front of them, so each macro keeps its own path without escapes and compares
   // it with that prefix allowed at one level.
