@@ -1,10 +1,55 @@
 # Top-level clock trunk to the bank root gates, sourced by cts.tcl
 
+# The placer puts each west input's buffer beside its loads in the spine, up to 25 um north or
+# south of the channel mouth (run top-26: enq1_queue[1] at 24 um, 56 fF on its first global
+# route, and the route of the repaired placement then detoured those pins). Before the tree is
+# built, each such buffer moves to the spine's west edge level with its pin, so that the pin net
+# runs straight along the channel. Legalisation after the tree places it on a row.
+proc port_buffers_to_mouth {} {
+  global block
+  set die [$block getDieArea]
+  set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set edge_x [$die xMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TOP_BANK_MASTER)} {
+      set box [$inst getBBox]
+      if {[$box xMax] < $middle_x} {
+        set edge_x [expr {max($edge_x, [$box xMax])}]
+      }
+    }
+  }
+  set edge_x [expr {$edge_x + 2 * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK"} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {[$box xMin] > [$die xMin]} {
+      continue
+    }
+    set loads [[$bterm getNet] getITerms]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [[$inst getMaster] getHeight] / 2}]
+    $inst setLocation $edge_x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "west input buffers moved to the channel mouth: $moved"
+}
+
 # Each root gate comes off the register tree and moves beside its bank's clock
 # pin. The gate drives the bank's whole tree, so it is sized up as well: a
 # small gate there gave a 257 ps edge at the pin and took 139 ps.
 proc trunk_detach_gates {} {
   global block bank_gates clock_root
+  port_buffers_to_mouth
   set die [$block getDieArea]
   set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
   set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
@@ -149,6 +194,9 @@ proc trunk_balance {} {
   if {[llength $register_loads]} {
     set register_root [add_buffer $trunk_master register_root $clock_root $register_loads $port_x $port_y]
   }
+  if {[env_or CTS_BALANCE_PERCENTILE ""] ne ""} {
+    leaf_balance
+  }
 
   estimate_parasitics -placement
   set latencies [bank_latencies $::env(CTS_BANK_REPORT)]
@@ -199,4 +247,125 @@ proc trunk_report {} {
     }
   }
   close $fh
+}
+
+# Leaf balance. With most of the top's registers behind gates, the tree builder's leaves came
+# 150 ps apart at SS (run top-26: 364 to 512 ps), and the earliest held the enqueue input
+# registers. Every clock net that drives registers or an SRAM, and whose loads arrive on average
+# more than CTS_BALANCE_TOLERANCE ps before the CTS_BALANCE_PERCENTILE of all register arrivals,
+# gets a chain of delay buffers between its driver and those loads, placed at their centre. A
+# gate keeps its chain behind it, so the chain rests with the gate.
+proc leaf_loads {} {
+  global block
+  set loads {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set term [sta::sta_to_db_pin $pin]
+    dict lappend loads [[$term getNet] getName] [list $term [dict get $corners slow]]
+  }
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set term [$inst findITerm clk]
+    set arrival [::clock_arrival::at_vertex [lindex [[sta::find_pin "[$inst getName]/clk"] vertices] 0] rise 1]
+    if {[dict exists $arrival core_clk slow]} {
+      dict lappend loads [[$term getNet] getName] [list $term [dict get $arrival core_clk slow]]
+    }
+  }
+  return $loads
+}
+
+proc leaf_balance {} {
+  global block
+  set db [ord::get_db]
+  set delay_master [$db findMaster $::env(CTS_BALANCE_BUF)]
+  set drive_master [$db findMaster $::env(CTS_DELAY_BUF)]
+  set tolerance [expr {$::env(CTS_BALANCE_TOLERANCE) * 1e-12}]
+  set step 20e-12
+  set added 0
+  set chained {}
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set loads [leaf_loads]
+    set times {}
+    dict for {net entries} $loads {
+      foreach entry $entries {
+        lappend times [lindex $entry 1]
+      }
+    }
+    set times [lsort -real $times]
+    set target [lindex $times [expr {int([llength $times] * $::env(CTS_BALANCE_PERCENTILE) / 100.0)}]]
+    puts [format "balance round %d: registers %.1f to %.1f ps, target %.1f ps" $round \
+            [expr {[lindex $times 0] * 1e12}] [expr {[lindex $times end] * 1e12}] [expr {$target * 1e12}]]
+
+    # step: the mean delay of one buffer in the last round
+    if {[dict size $chained]} {
+      set sum 0.0
+      set count 0
+      dict for {net entries} $loads {
+        foreach entry $entries {
+          lassign $entry term time
+          set key [[$term getInst] getName]
+          if {[dict exists $chained $key]} {
+            lassign [dict get $chained $key] before buffers
+            set sum [expr {$sum + ($time - $before) / $buffers}]
+            incr count
+          }
+        }
+      }
+      if {$count && $sum > 0} {
+        set step [expr {$sum / $count}]
+      }
+      set chained {}
+    }
+
+    set groups 0
+    dict for {name entries} $loads {
+      set net [$block findNet $name]
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set sum 0.0
+      set sum_x 0.0
+      set sum_y 0.0
+      set terms {}
+      foreach entry $entries {
+        lassign $entry term time
+        set sum [expr {$sum + $time}]
+        lassign [centre [$term getBBox]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend terms $term
+      }
+      set mean [expr {$sum / [llength $entries]}]
+      if {$mean >= $target - $tolerance} {
+        continue
+      }
+      set count [expr {max(1, int(($target - $mean) / $step + 0.5))}]
+      set x [expr {int($sum_x / [llength $entries])}]
+      set y [expr {int($sum_y / [llength $entries])}]
+      for {set i 0} {$i < $count} {incr i} {
+        set master [expr {$i == 0 ? $drive_master : $delay_master}]
+        # the first buffer drives the loads, and each later one goes in ahead of the last
+        set buffer [add_buffer $master balance_$added $net $terms $x $y]
+        incr added
+        set terms [list [input_term $buffer]]
+      }
+      foreach entry $entries {
+        dict set chained [[[lindex $entry 0] getInst] getName] [list [lindex $entry 1] $count]
+      }
+      incr groups
+    }
+    puts [format "balance round %d: %d clock nets delayed, %d buffers so far, step %.1f ps" \
+            $round $groups $added [expr {$step * 1e12}]]
+    if {!$groups} {
+      break
+    }
+  }
 }
