@@ -70,9 +70,10 @@ module qm_enq_skid (
   assign head_load = pop | ~head_batch_q;
   assign spare_load = ~pop & head_batch_q & ~spare_batch_q;
 
-  // The spare row takes every arrival while it is free, whether or not the head moves, to keep
-  // pop off its load enable. It only counts as a row when spare_load is set.
-  assign spare_fill = arrival & ~spare_batch_q;
+  // The spare row takes the enqueue pins in every cycle while it is free, whether or not anything
+  // arrives or the head moves, so that neither pop nor the arriving valid bits reach its load
+  // enable. It only counts as a row when spare_load is set, and then it holds that cycle's set.
+  assign spare_fill = ~spare_batch_q;
 
   assign push_takes = row_takes(push, push_queue);
   assign spare_takes = row_takes(spare_valid_q, spare_queue_q);
