@@ -617,11 +617,20 @@ the same cycle, so its enable would have to come from the enqueue pins. A gate's
 about 200 ps earlier in the tree than the registers behind it and the gate needs about 70 ps of
 setup at SS, so that enable would have to cross from the west pins to the spine within about
 250 ps of the 450 ps input delay. The spare row is only read once a set has moved into it, which
-needs a head row, so its gate opens on the two row flags alone.
+needs a head row, so its gate opens on the two row flags alone. While it is free it loads the
+pins in every cycle, so no arriving valid bit reaches its load enable either.
 
 ``core_clk`` enters at the north end of the spine and runs down to the clock root at the spine
 centre, where the four bank gates sit next to each other. Each gated clock leaves the centre
 toward its bank's centre corner, so the four bank trees start from one point with equal wire.
+
+The tree builder balances the gated branches only roughly. With most of the top's registers
+behind gates, its leaves came out up to 150 ps apart at SS (run top-26), and the enqueue input
+registers sat on the earliest. So once the tree is built, every clock net whose registers or
+SRAM arrive more than 10 ps before the 80th percentile of register arrivals gets a chain of
+delay buffers ahead of its loads, and only then is the trunk set against the banks. A chain below
+a gate rests with that gate. Before the tree, the buffer of each west input pin is placed at the
+spine's west edge level with its pin, so that the pin net runs straight along the channel.
 
 
 Resets

@@ -318,3 +318,58 @@ without fill.
      - 0
      - 5,865 um2
      - top-rebuild
+   * - bank-7
+     - qm_bank
+     - 0b46d5f (RTL of 1687da3, constraints of 2184bd5; rebuild from a clean build folder)
+     - final, GDS, views; SIGNOFF PASS
+     - +5.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 4,213 um2
+     - top-idle-gates
+   * - top-26
+     - revati_qm
+     - a262fa5 (gated top, bank-7)
+     - global route (stopped at the routing gate)
+     - -558.9
+     - -109,786
+     - -41.3 (SS), -78.5 (FF)
+     - 0
+     - not routed
+     -
+     - top-idle-gates
+   * - top-27
+     - revati_qm
+     - a262fa5 with the leaf balance (top-26's placement)
+     - clock tree (stopped)
+     - -
+     - -
+     - -
+     - not routed
+     - not routed
+     -
+     - top-idle-gates
+   * - top-28
+     - revati_qm
+     - 0eb505a (top-26's placement, leaf balance, west input buffers at the mouth)
+     - global route (OpenROAD aborted in its setup repair)
+     - -16.2 (tree stage)
+     - -289 (tree stage)
+     - +19.2 (SS), +17.8 (FF) (tree stage)
+     - not routed
+     - not routed
+     -
+     - top-idle-gates
+   * - top-29
+     - revati_qm
+     - b30e518 (flow of 0eb505a, routing gate -60 ps, one ECO pass; bank-7)
+     - ECO pass 1; closing and final stages running at this record
+     - -81.2 (ECO, extracted)
+     - -
+     - +7.1 (SS), -5.0 (FF) (ECO, extracted)
+     - 0
+     - 0
+     -
+     - top-idle-gates

@@ -16,51 +16,57 @@ bank of run bank-5 in `runs/bank-route.png`.
 
 ## Status
 
-Both levels pass the sign-off command, but the design is not signed off, because two of the
-project's own checks still fail (below).
+The design is not signed off. The bank partition passes the sign-off command (run at commit
+0b46d5f; nothing that its build or its sign-off reads has changed since). The top level has not yet passed it on the RTL that followed the freeze (below), and the
+last top that did, run top-25, was built from the frozen RTL of 1687da3.
 
-The bank partition is signed off. After its read port moved to the spine edge, the bank was
-rebuilt from synthesis (run bank-5, commit 3db3987, RTL of 1687da3) and the sign-off command gave
-SIGNOFF PASS with 27 checks passed, at +5.8 ps setup and +5.1 ps hold (`runs/bank-signoff.rst`).
-Its rebuild from a clean build folder at commit 4c76ab2 (run bank-6) gave the same figures and
-SIGNOFF PASS again (`runs/top-rebuild.rst`). The bank's own checks passed on bank-5: four-state
-reset, Vt share, scan shift of both chains and the idle power ratio (0.31%).
+The bank was rebuilt from synthesis on a new machine (run bank-7, from a clean build folder; bank
+RTL of 1687da3, bank constraints of 2184bd5). Its sign-off run with `--record` at commit 0b46d5f
+gave SIGNOFF PASS with 27 checks passed, at +5.0 ps setup and +5.6 ps hold. Our own checks passed
+on it: SLVT share 0.06%, the scan shift of both chains, the idle power ratio (0.31% in each
+copy) and the four-state reset of both levels (`runs/top-idle-gates.rst`).
 
-RTL freeze is declared at commit 1687da3. The RTL and the bench have not changed since, and any
-later RTL change must name the report, review finding or failing test that calls for it.
+RTL freeze was declared at commit 1687da3. The top's RTL has changed since, each time for a
+report named in the commit message:
 
-The top level passes the sign-off command. Run top-25 is a rebuild from synthesis at commit
-4c76ab2 (RTL of 1687da3, bank-6 in each copy) whose routed database went through the ECO,
-closing and final stages of commit 62868e1, which `make` at that commit reproduces. Its sign-off
-run with `--record` at commit 62868e1 gave SIGNOFF PASS: setup +8.8 ps at SS and hold +6.1 ps at
-FF in every mode, clock slew 56.5 ps at TT, port registers within 41.0 ps of the mean, static
-drop 1.74% on VDD and 1.85% on VSS, DRC, LVS and mutants (`runs/top-rebuild.rst`). Flat timing
-across both levels passes on it too. Four changes brought it there from top-20's SIGNOFF FAIL:
+| Commit | Change | Report |
+|---|---|---|
+| b83505e | credit return registered at the top; clock gates on the credits, flags, crossbar, response pipeline, page allocator and register access | own idle power check of top-25 (top alone 37.60%), own port budget check (`wq_pop` 777.8 ps in the top against 450) |
+| 71dc1ee | response fields leave through an AND with `deq_rsp_valid`; flag gate enable from the allocator's page-table request | bank gate-level simulation; tree stage at -225 ps on the flag gate enable |
+| a262fa5 | skid buffers: only the spare row is gated, from the row flags | tree stage at -129.5 ps on the skid gate enable, which came from the enqueue pins |
+| b30e518 | the spare row loads the enqueue pins in every cycle while it is free | top-26: `enq2_valid` into `spare_entry_q[89]` at -48.6 ps after the tree |
 
-| Check | top-20 | top-25 | Fix |
-|---|---|---|---|
-| slack (sign-off) | setup -6.9 ps at SS (enq1_valid into the skid rows) | setup +8.8 ps, hold +6.1 ps | the ECO, closing and final stages read the SDC after the parasitics, so their port delays count from the sign-off's reference register (commit aee4f33) |
-| clocks, port skew (sign-off) | passed | 41.0 ps (top-22: an enqueue register at 54.8 ps against 50) | the closing stage gives no register a skew buffer that would take it past 45 ps from the mean (commit cfeb34b) |
-| clocks, slew (sign-off) | passed | 56.5 ps (top-22: two registers at 119.2 ps at TT) | the closing stage runs its clock step twice (commit cfeb34b) |
-| flat timing (own check) | setup -25.1 ps at SS | setup +8.0 ps, hold +4.5 ps (top-24: -6.7 ps) | the repair stages read the core_clk input delays 15 ps later for setup and 8 ps earlier for hold, since flat timing counts them from a bank register (commits dfaf777, 62868e1) |
+The bench passes 16 of 16 on the current RTL, with coverage at 99.7% of lines and 98.7% of
+branches and the mutant scores within both bars (26 of 30 and 17 of 20), from the sign-off
+command's RTL checks at commit b30e518. Our RTL assertion run (`tests/rtl_assert`) passes its 12
+tests there too.
 
-The cause of the enqueue misses of runs top-8 to top-15 was the global router, not the RTL. With
-M4 to M7 held to 85% of their tracks it sent 28 of the 124 enqueue pin nets out of the west
-channel mouth round the south-west bank (57 fF, 343 ps each). At 95% every pin net keeps to the
-channel, and the worst path on the global route went from -100.0 ps after repair to -15.6 ps.
-No RTL change was needed for it.
+The top on this RTL is open. With most of its registers behind gates, the tree builder left the
+top's leaves up to 150 ps apart, and run top-26 stopped at the routing gate (-558.9 ps after
+its global route). The trunk script now moves the west input buffers to the channel mouth and
+puts delay chains on early leaves (commit 0eb505a), which took the tree stage to -16.2 ps and
+-22.0 ps (top-28, top-29). Top-28 ended when OpenROAD aborted in a setup repair. Top-29, at the
+current RTL, was routed with no markers after its routing gate was widened to -60 ps, but its
+extracted routes read -90.9 ps setup and -70.6 ps hold, on enqueue inputs into the skid rows and
+on scan shift paths, and its second ECO pass stopped with an OpenROAD error (RSZ-0074). The
+figures of every top row below that names top-25 come from the frozen RTL of 1687da3, not from
+the current one (`runs/top-idle-gates.rst`).
+
+After its one ECO pass top-29 read -81.2 ps setup at SS and +7.1 ps and -5.0 ps hold at SS and
+FF. At this commit its closing and final stages had not finished, and neither the sign-off
+command nor our own checks had run on it.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sustained enqueue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,996 | bench `+test=workload`, top-25 sign-off, 62868e1 |
-| Sustained dequeue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,939 | bench `+test=workload`, top-25 sign-off, 62868e1 |
-| Dequeue latency, request to response | 11 cycles | 8 | every bench run; top-25 sign-off, 62868e1 |
-| MBIST run, mode pin to done | 8,000 cycles | 2,619 | bench `+test=mbist`, top-25 sign-off, 62868e1 |
-| Bank setup slack at SS, routed and extracted, all four modes | 0 | +5.8 ps | bank-6 sign-off, 4c76ab2 (bank-5 the same) |
-| Bank hold slack at FF, routed and extracted, all four modes | 0 | +5.1 ps | bank-6 sign-off, 4c76ab2 (bank-5 the same) |
-| Bank port registers from the mean clock arrival | 30 ps | 29.2 ps | bank-6 (flow report), 4c76ab2 |
-| Bank static IR drop, DRC, LVS, equivalence, crossings | as specified | passed | bank-6 sign-off, 4c76ab2 |
-| Bank mutants caught, all modules and control | 26 of 30, 14 of 20 | passed | bank-6 sign-off, 4c76ab2 |
+| Sustained enqueue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,999 | bench `+test=workload`, sign-off RTL checks, b30e518 |
+| Sustained dequeue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,942 | bench `+test=workload`, sign-off RTL checks, b30e518 |
+| Dequeue latency, request to response | 11 cycles | 8 | every bench run; sign-off RTL checks, b30e518 |
+| MBIST run, mode pin to done | 8,000 cycles | 2,619 | bench `+test=mbist`, sign-off RTL checks, b30e518 |
+| Bank setup slack at SS, routed and extracted, all four modes | 0 | +5.0 ps | bank-7 sign-off, 0b46d5f |
+| Bank hold slack at FF, routed and extracted, all four modes | 0 | +5.6 ps | bank-7 sign-off, 0b46d5f |
+| Bank port registers from the mean clock arrival | 30 ps | 29.2 ps | bank-7 (flow report), 0b46d5f |
+| Bank static IR drop, DRC, LVS, equivalence, crossings | as specified | passed | bank-7 sign-off, 0b46d5f |
+| Bank mutants caught, all modules and control | 26 of 30, 14 of 20 | passed | bank-7 sign-off, 0b46d5f |
 | Top setup slack at SS, routed and extracted, all four modes | 0 | +8.8 ps | top-25 sign-off, 62868e1 |
 | Top hold slack at FF, routed and extracted, all four modes | 0 | +6.1 ps | top-25 sign-off, 62868e1 |
 | Top setup and hold in the flow's final report | 0 | +8.8 ps, +6.1 ps | top-25 final, 62868e1 |
@@ -74,38 +80,34 @@ No RTL change was needed for it.
 | Flat timing across both levels, all four modes, setup at SS and hold at FF | 0 | setup +8.0 ps, hold +4.5 ps | own check on top-25 with bank-6, 62868e1 |
 | Bank port budgets against the top's own paths | every group within budget | 7 groups miss (fails) | own check on top-25, 62868e1 |
 | Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-25 (62868e1) with bank-6 |
-| Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | top-25 sign-off, 62868e1 |
-| Lines and branches covered, all runs | 90% | 99.7% (997 of 1,000), 98.7% (385 of 390) | top-25 sign-off, 62868e1 |
+| Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off RTL checks, b30e518 |
+| Lines and branches covered, all runs | 90% | 99.7% (1,019 of 1,022), 98.7% (391 of 396) | sign-off RTL checks, b30e518 |
 | SLVT share of cells | 35% | 0.06% bank, 9.54% top | bank-5, 3db3987 (final); top-25, 62868e1 (final) |
 | Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.226, 11.88 um | top-15 floorplan, 3db3987 |
 | Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,819 | bank-5 synthesis, 3db3987 |
 | Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 36,265 | top-15 synthesis, commit 3db3987 (RTL 1687da3) |
-| Idle to full-load standard-cell power, banks | 15% | 0.31% | own check, bank-5 with the top's RTL, 3db3987 |
+| Idle to full-load standard-cell power, banks | 15% | 0.31% | own check, bank-7, 0b46d5f |
 | Idle to full-load standard-cell power, whole design | 15% | 11.98% (top alone 37.60%, which the own check also holds to 15% and fails) | own check on routed top-25 with bank-6, 62868e1 |
 
 What is closed: the specification and review table, both protocol models and the reference
 model, the full RTL of both levels, the testbench (twelve runs, all passing), the constraints of
-both levels in all four modes, the flow from RTL to GDS and views with a scripted multi-pass ECO
-stage and a closing ECO stage, and both levels, which pass the sign-off command on a rebuild from
-a clean build folder. The project's own checks exist and were each seen to fail on a bad input:
-the four-state reset simulation, the Vt share, the scan shift simulation of either level, flat
-timing across both levels, the idle power ratio and the bank's port budgets against the top's
-paths. Coverage runs in CI. The top's mutant score meets both bars, and each surviving mutant
-was traced (`runs/top-gated.rst`). An RTL assertion checks in every bench run that each bank's
-root gate is open whenever the bank has work.
+both levels in all four modes, the flow from RTL to GDS and views with a scripted ECO stage and a
+closing ECO stage, and the bank, which passes the sign-off command on a rebuild from a clean
+build folder. The project's own checks exist and were each seen to fail on a bad input: the
+four-state reset simulation, the Vt share, the scan shift simulation of either level, flat timing
+across both levels, the idle power ratio, the bank's port budgets against the top's paths and
+the RTL assertion run. Coverage and the RTL assertion run are in CI. The top's mutant score
+meets both bars. Two survivors are new with the gates (27 and 100) and only hold a gate open,
+which no port shows, and they are listed in `signoff/pending`.
 
 The last CI dry run (commit 94292e9, fresh clone, empty HOME) ended 7 passed, 0 failed in
-13 min 53 s. The one before it, of commit 4c76ab2 on a newly installed machine, passed as well.
+13 min 53 s. CI has since gained the RTL assertion run, and no dry run has been made of it.
 
-What is open is listed in `signoff/pending` with its figure. Two own checks fail on top-25:
-
-- The bank's port budgets miss in 7 groups against the top's paths. The credit return `wq_pop`
-  spends 186 ps in the bank and 778 ps in the top of the 970 ps it has, so no split of the
-  budget leaves either level room, and the budgets, the bank and the top's credit path need
-  revising together. Every bank output already holds at least 39 ps at FF, so the minimum
-  output delays that the top needs (up to 18.0 ps) would cost the bank nothing.
-- The top alone draws 37.60% of its full-load standard-cell power when idle, while the whole
-  design is at 11.98%. About 1,800 of the top's 4,644 registers sit behind no clock gate.
+What is open is listed in `signoff/pending` with its figure: the top's closure on the current
+RTL, and on top-25 the top's idle power (37.60% for the top alone, which the gates since
+b83505e address but which has not been measured on a routed top with them) and the bank's port
+budgets (7 groups, which the budgets of 2184bd5 and the credit register of b83505e address, also
+not yet measured on a routed top).
 
 The size of the top level is about twice its plan (`runs/first-synthesis.rst`). The locked limits
 give planned cell counts of 48,000 for the bank and 34,000 for the top, twice the specification's
@@ -136,7 +138,7 @@ missing) and gcc.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off lock, design, bench, coverage and mutants on the RTL, the bank through global placement with its gates and floorplan check, the top's synthesis, and the early constraint checks of both levels. It takes about 17 to 21 minutes on 8 threads and ends with `N passed, N failed`. |
+| `make ci` | The test command, run by `.ci/run`: sign-off lock, design, bench, coverage and mutants on the RTL, the RTL assertion run, the bank through global placement with its gates and floorplan check, the top's synthesis, and the early constraint checks of both levels. It takes about 17 to 21 minutes on 8 threads and ends with `N passed, N failed`. |
 | `make bench` | The bench on the RTL through the sign-off command |
 | `make lint` | Verilator lint of the whole design |
 | `make model` | The Murphi models (expected passes and expected failures) and the reference model's self-test, outside CI |
