@@ -100,8 +100,8 @@ the RTL assertion run. Coverage and the RTL assertion run are in CI. The top's m
 meets both bars. Two survivors are new with the gates (27 and 100) and only hold a gate open,
 which no port shows, and they are listed in `signoff/pending`.
 
-The last CI dry run (commit 94292e9, fresh clone, empty HOME) ended 7 passed, 0 failed in
-13 min 53 s. CI has since gained the RTL assertion run, and no dry run has been made of it.
+The last CI dry run (commit 3ad747b, fresh clone, empty HOME, beside a top flow run on the same
+machine) ended 8 passed, 0 failed in 19 min 22 s.
 
 What is open is listed in `signoff/pending` with its figure: the top's closure on the current
 RTL, and on top-25 the top's idle power (37.60% for the top alone, which the gates since
