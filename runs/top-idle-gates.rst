@@ -117,8 +117,8 @@ balance added 1,116 buffers in three rounds, and the spread of register arrivals
    balance round 3: 228 clock nets delayed, 1116 buffers so far, step 26.7 ps
 
 The tree stage of top-28 then ended far better than top-26's, with 12 port registers more than
-30 ps from the mean instead of 1,930. The hold repair put in 2,641 buffers, most of them on scan
-shift paths, and took about 50 minutes of the stage's 75:
+30 ps from the mean instead of 1,930. Its hold repair found 3,926 failing endpoints and put in
+2,641 buffers, and the stage took 75 minutes against top-26's 20:
 
 .. code-block:: text
 
