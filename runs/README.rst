@@ -373,3 +373,14 @@ without fill.
      - 0
      -
      - top-idle-gates
+   * - top-30
+     - revati_qm
+     - b30e518 (top-29's ECO database through the final stage, closing stage off; measurement only)
+     - final (no GDS); port budget, scan and Vt checks
+     - -69.5
+     - -2,547
+     - -5.0 (FF)
+     - 0
+     - 0
+     - 6,097 um2
+     - top-idle-gates

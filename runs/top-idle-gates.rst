@@ -196,7 +196,51 @@ tree stage: the balance should give the input capture registers a target at the 
 register rather than at the 80th percentile, and it should keep scan neighbours within the hold
 margin of each other.
 
+Top-30: top-29's ECO database through the final stage
+-----------------------------------------------------
+
+To measure the gated top while top-29's closing stage ran, its ECO database was taken through
+the final stage alone, with the closing stage off (``CLOSE_STAGE = 0`` in a copy of the
+configuration that was not committed). This layout does not meet timing, and its figures serve
+only to judge the RTL changes:
+
+.. code-block:: text
+
+   level revati_qm after final
+   slow  setup wns   -69.5 tns   -2547.0   hold wns     7.1 tns      0.0
+   fast  setup wns   144.3 tns       0.0   hold wns    -5.0 tns     -5.0
+   SLVT share 8.83% against a limit of 35%
+
+The port budget check now passes ``wq_pop`` with 209.1 ps to spare (top-25: 777.8 ps against 450),
+and 5 groups miss instead of 7:
+
+.. code-block:: text
+
+   PORT BUDGET FAIL: u_bank1/core_rst_n latest arrival 592.9 ps against <= 550 ps
+   PORT BUDGET FAIL: u_bank2/alloc_req earliest arrival -2.6 ps against >= 0 ps
+   PORT BUDGET FAIL: u_bank2/rd_valid earliest arrival -14.8 ps against >= 0 ps
+   PORT BUDGET FAIL: u_bank3/mbist_done outside path 634.7 ps against <= 550 ps
+   PORT BUDGET FAIL: u_bank3/rd_data_valid outside path 582.3 ps against <= 450 ps
+
+The scan shift simulation passed all 11 chains through the final netlists of top-30 and bank-7
+(``SCAN PASS``, 782 s).
+
+The idle power check on top-30 with bank-7 in each copy, with the workload test's activity, gave
+the whole design 6.24% of its full-load standard-cell power (41.04 mW load, 2.56 mW idle; top-25:
+11.98%), and the top alone 17.46% (14.20 mW load, 2.48 mW idle; top-25: 37.60%). The top's own
+share still misses the 15% that our check holds each level to:
+
+.. code-block:: text
+
+   level        load mW   idle mW   ratio  macros load/idle mW  annotated
+   revati_qm     14.197     2.479  17.46%     5.650/5.638         100.0%
+   design        41.038     2.562   6.24%
+   POWER FAIL: revati_qm idle power is 17.46% of full load, above 15%
+
+The 941 balance buffers and the 410 hold buffers of top-29's tree stage are part of that idle
+figure, the balance buffers on ungated leaves running at idle, and top-30's tree is not the tree
+of a closed top, so the figure is an estimate of the gated RTL on an unclosed layout.
+
 What was not run on top-29: its closing and final stages had not finished at this record, and
-neither the sign-off command, flat timing, the port budget check, the scan shift simulation nor
-the idle power check has run on it. The idle power of the gated top is therefore still
-unmeasured, and the README's top figures remain those of top-25 on the frozen RTL.
+the sign-off command and flat timing have not run on it or on top-30. The README's top figures
+that name top-25 remain those of the frozen RTL.

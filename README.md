@@ -53,8 +53,16 @@ figures of every top row below that names top-25 come from the frozen RTL of 168
 the current one (`runs/top-idle-gates.rst`).
 
 After its one ECO pass top-29 read -81.2 ps setup at SS and +7.1 ps and -5.0 ps hold at SS and
-FF. At this commit its closing and final stages had not finished, and neither the sign-off
-command nor our own checks had run on it.
+FF. Its closing stage had not finished at this commit, and the sign-off command has not run on
+it. To judge the RTL changes, its ECO database was also taken through the final stage without the
+closing stage (run top-30, which does not meet timing: -69.5 ps setup, -5.0 ps hold). On top-30
+the credit return `wq_pop` passes its port budget with 209.1 ps to spare, and 5 budget groups
+miss instead of 7 (`core_rst_n` at 592.9 ps against 550, `mbist_done` and `rd_data_valid` over
+their outside budgets, and two minimum-delay groups by 2.6 and 14.8 ps). The idle power check on top-30 gives the whole design 6.24%
+of its full-load standard-cell power (top-25: 11.98%) and the top alone 17.46% (top-25: 37.60%),
+so the top's own share still misses 15%. The scan shift simulation passes all 11 chains on
+top-30. These figures come from a layout that does not meet timing and are estimates for the
+gated RTL (`runs/top-idle-gates.rst`).
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -78,16 +86,16 @@ command nor our own checks had run on it.
 | Top DRC and mutants | as specified | passed | top-25 sign-off, 62868e1 |
 | Top sign-off run, all checks | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | top-25 sign-off, 62868e1 (top-24 also, at 26a9e2d) |
 | Flat timing across both levels, all four modes, setup at SS and hold at FF | 0 | setup +8.0 ps, hold +4.5 ps | own check on top-25 with bank-6, 62868e1 |
-| Bank port budgets against the top's own paths | every group within budget | 7 groups miss (fails) | own check on top-25, 62868e1 |
+| Bank port budgets against the top's own paths | every group within budget | 5 groups miss (fails) | own check on top-30, b30e518 (top-25: 7 groups) |
 | Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-25 (62868e1) with bank-6 |
 | Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off RTL checks, b30e518 |
 | Lines and branches covered, all runs | 90% | 99.7% (1,019 of 1,022), 98.7% (391 of 396) | sign-off RTL checks, b30e518 |
-| SLVT share of cells | 35% | 0.06% bank, 9.54% top | bank-5, 3db3987 (final); top-25, 62868e1 (final) |
+| SLVT share of cells | 35% | 0.06% bank, 8.83% top | bank-7, 0b46d5f (final); top-30, b30e518 (final; top-25: 9.54%) |
 | Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.226, 11.88 um | top-15 floorplan, 3db3987 |
 | Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,819 | bank-5 synthesis, 3db3987 |
 | Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 36,265 | top-15 synthesis, commit 3db3987 (RTL 1687da3) |
 | Idle to full-load standard-cell power, banks | 15% | 0.31% | own check, bank-7, 0b46d5f |
-| Idle to full-load standard-cell power, whole design | 15% | 11.98% (top alone 37.60%, which the own check also holds to 15% and fails) | own check on routed top-25 with bank-6, 62868e1 |
+| Idle to full-load standard-cell power, whole design | 15% | 6.24% (top alone 17.46%, which the own check also holds to 15% and fails); estimate on a layout that misses timing | own check on top-30 with bank-7, b30e518 (top-25 at 62868e1: 11.98%, top alone 37.60%) |
 
 What is closed: the specification and review table, both protocol models and the reference
 model, the full RTL of both levels, the testbench (twelve runs, all passing), the constraints of
@@ -104,10 +112,8 @@ The last CI dry run (commit 3ad747b, fresh clone, empty HOME, beside a top flow 
 machine) ended 8 passed, 0 failed in 19 min 22 s.
 
 What is open is listed in `signoff/pending` with its figure: the top's closure on the current
-RTL, and on top-25 the top's idle power (37.60% for the top alone, which the gates since
-b83505e address but which has not been measured on a routed top with them) and the bank's port
-budgets (7 groups, which the budgets of 2184bd5 and the credit register of b83505e address, also
-not yet measured on a routed top).
+RTL, the top's own idle power (17.46% on top-30 against 15%) and the bank's port budgets (5
+groups on top-30).
 
 The size of the top level is about twice its plan (`runs/first-synthesis.rst`). The locked limits
 give planned cell counts of 48,000 for the bank and 34,000 for the top, twice the specification's
