@@ -85,15 +85,15 @@ gated RTL (`runs/top-idle-gates.rst`).
 | Top LVS, equivalence, gate-level simulation, crossings | as specified | passed | top-25 sign-off, 62868e1 |
 | Top DRC and mutants | as specified | passed | top-25 sign-off, 62868e1 |
 | Top sign-off run, all checks | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | top-25 sign-off, 62868e1 (top-24 also, at 26a9e2d) |
-| Flat timing across both levels, all four modes, setup at SS and hold at FF | 0 | setup +8.0 ps, hold +4.5 ps | own check on top-25 with bank-6, 62868e1 |
+| Flat timing across both levels, all four modes, setup at SS and hold at FF | 0 | setup +8.0 ps, hold +4.5 ps (not run on the current RTL) | own check on top-25 with bank-6, 62868e1 |
 | Bank port budgets against the top's own paths | every group within budget | 5 groups miss (fails) | own check on top-30, b30e518 (top-25: 7 groups) |
-| Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-25 (62868e1) with bank-6 |
+| Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-30 with bank-7, b30e518 (top-25 also) |
 | Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off RTL checks, b30e518 |
 | Lines and branches covered, all runs | 90% | 99.7% (1,019 of 1,022), 98.7% (391 of 396) | sign-off RTL checks, b30e518 |
 | SLVT share of cells | 35% | 0.06% bank, 8.83% top | bank-7, 0b46d5f (final); top-30, b30e518 (final; top-25: 9.54%) |
-| Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.226, 11.88 um | top-15 floorplan, 3db3987 |
-| Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,819 | bank-5 synthesis, 3db3987 |
-| Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 36,265 | top-15 synthesis, commit 3db3987 (RTL 1687da3) |
+| Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.226, 11.88 um | top-29 floorplan, b30e518 (top-15 the same) |
+| Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,811 | bank-7 synthesis, 0b46d5f |
+| Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 36,296 | top-29 synthesis, b30e518 |
 | Idle to full-load standard-cell power, banks | 15% | 0.31% | own check, bank-7, 0b46d5f |
 | Idle to full-load standard-cell power, whole design | 15% | 6.24% (top alone 17.46%, which the own check also holds to 15% and fails); estimate on a layout that misses timing | own check on top-30 with bank-7, b30e518 (top-25 at 62868e1: 11.98%, top alone 37.60%) |
 
