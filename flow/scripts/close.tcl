@@ -216,6 +216,88 @@ source flow/scripts/grt_capacity.tcl
 global_route -start_incremental
 
 if {$step eq "clock"} {
+  # Leaf balance on the extracted routes (CLOSE_BALANCE_EARLY). The tree stage balances the leaves
+  # on its own wire estimate, and on top-37 the leaves moved by -18.9 to +24.4 ps from the global
+  # route to the extracted routes: the ungated register tree came earlier than the gated leaves, and
+  # the worst extracted path launched 50.8 ps after its capture. A leaf whose registers come more
+  # than CLOSE_BALANCE_EARLY ps before the mean at SS takes delay cells (CLOSE_SKEW_CELL, about
+  # CLOSE_SKEW_DELAY ps each at SS) ahead of its buffer, as many as bring it nearest the mean,
+  # fewer where a register would leave the window, or where the paths from its registers would lose
+  # their setup margin or the paths into them their hold margin.
+  set balanced_leaves 0
+  set balance_cells 0
+  if {[env_or CLOSE_BALANCE_EARLY ""] ne ""} {
+    lassign [::clock_arrival::measure core_clk] clock_name pin_arrivals means
+    set leaf_pins {}
+    dict for {pin corners} $pin_arrivals {
+      lassign [driver_of $pin] inst net
+      if {$inst eq "" || ![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      dict lappend leaf_pins [$inst getName] $pin
+    }
+    set delay $::env(CLOSE_SKEW_DELAY)
+    set delay_master [[ord::get_db] findMaster $::env(CLOSE_SKEW_CELL)]
+    dict for {name pins} $leaf_pins {
+      set sum 0.0
+      set latest -1e6
+      foreach pin $pins {
+        set offset [sta::time_sta_ui [expr {[dict get $pin_arrivals $pin slow] - [dict get $means slow]}]]
+        set sum [expr {$sum + $offset}]
+        set latest [expr {max($latest, $offset)}]
+      }
+      set offset [expr {$sum / [llength $pins]}]
+      if {$offset >= -$::env(CLOSE_BALANCE_EARLY)} {
+        continue
+      }
+      set count [expr {int(-$offset / double($delay) + 0.5)}]
+      set launch 1e6
+      foreach path [find_timing_paths -from $pins -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] {
+        set launch [expr {min($launch, [sta::time_sta_ui [$path slack]])}]
+      }
+      set instances [lsort -unique [lmap pin $pins {$pin instance}]]
+      set hold 1e6
+      foreach corner {slow fast} {
+        foreach path [find_timing_paths -to $instances -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+          set hold [expr {min($hold, [sta::time_sta_ui [$path slack]])}]
+        }
+      }
+      while {$count > 0 && ($latest + $count * $delay > $::env(CLOSE_PORT_WINDOW) - 10
+                            || $launch - $count * $delay < $setup_margin || $hold - $count * $delay < $hold_margin)} {
+        incr count -1
+      }
+      if {!$count} {
+        puts $fh [format "balance: %s %+.1f ps, %d registers, their setup %.1f ps and hold %.1f ps, left" \
+                    $name $offset [llength $pins] $launch $hold]
+        continue
+      }
+      set leaf [$block findInst $name]
+      set leaf_input [input_iterm $leaf]
+      set feed [$leaf_input getNet]
+      $leaf_input disconnect
+      lassign [$leaf getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        set index $balance_cells
+        while {[$block findInst clkbuf_balance_$index] ne "NULL"} {
+          incr index
+        }
+        set cell [odb::dbInst_create $block $delay_master clkbuf_balance_$index]
+        set delayed [odb::dbNet_create $block clknet_balance_$index]
+        $delayed setSigType CLOCK
+        [input_iterm $cell] connect $feed
+        [output_iterm $cell] connect $delayed
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set feed $delayed
+        set balance_cells [expr {$index + 1}]
+      }
+      $leaf_input connect $feed
+      puts $fh [format "balance: %s %+.1f ps, %d registers, latest %+.1f ps, setup %.1f ps, hold %.1f ps, %d delay cells" \
+                  $name $offset [llength $pins] $latest $launch $hold $count]
+      incr balanced_leaves
+    }
+  }
+
   # Clock pins over the limit. Where a leaf buffer's registers lie in groups apart (top-19: one
   # queue row's buffer drove eight registers 19 um away and two more 98 um away), the registers
   # over the limit get a buffer of their own beside them, fed from the leaf buffer's input, so that
@@ -284,12 +366,45 @@ if {$step eq "clock"} {
       dict set drivers [$inst getName] [list $inst $net]
     }
   }
+  set arm_buffers 0
   dict for {name driver} $drivers {
     lassign $driver inst net
     set original [[$inst getMaster] getName]
-    # The enqueue pin buffers are fixed on their island between fillers, with no room to grow.
+    # The enqueue pin buffers are fixed on their island between fillers, with no room to grow. On
+    # top-37 two of them drove arm nets to loads 120 to 157 um away at 402.6 and 305.6 ps. Such a
+    # net takes a second buffer (CLOSE_ARM_BUFFER) at its load nearest the island, at the spine's
+    # edge, which drives all the loads, so that the island buffer charges the arm alone.
     if {[$inst isDoNotTouch]} {
-      puts $fh [format "slew: %s %s left, fixed, %.1f ps" $name $original [worst_slew $net]]
+      set worst [worst_slew $net]
+      if {[env_or CLOSE_ARM_BUFFER ""] eq ""} {
+        puts $fh [format "slew: %s %s left, fixed, %.1f ps" $name $original $worst]
+        continue
+      }
+      lassign [$inst getLocation] dx dy
+      set nearest ""
+      set nearest_distance 1e12
+      foreach term [[sta::sta_to_db_net $net] getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        lassign [[$term getInst] getLocation] lx ly
+        set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
+        if {$distance < $nearest_distance} {
+          set nearest_distance $distance
+          set nearest [list $lx $ly]
+        }
+      }
+      if {$nearest eq ""} {
+        puts $fh [format "slew: %s %s left, fixed, no loads, %.1f ps" $name $original $worst]
+        continue
+      }
+      lassign $nearest lx ly
+      # insert_buffer appends a number to the names that it is given
+      set arm [insert_buffer -buffer_cell $::env(CLOSE_ARM_BUFFER) -net [get_full_name $net] \
+                 -location [list [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}]] -buffer_name arm_ -net_name armnet_]
+      puts $fh [format "slew: %s %s fixed, %.1f ps, buffer %s at its nearest load %.1f um away" \
+                  $name $original $worst [get_full_name $arm] [expr {double($nearest_distance) / $dbu}]]
+      incr arm_buffers
       continue
     }
     foreach larger [larger_cells $inst] {
@@ -459,7 +574,7 @@ if {$step eq "clock"} {
     $copy setPlacementStatus PLACED
   }
 
-  puts $fh "clock: leaves split $split, moved $moved; slew drivers resized $resized; port registers a level up $lifted, to other leaves $rehung"
+  puts $fh "clock: leaves delayed $balanced_leaves by $balance_cells cells; leaves split $split, moved $moved; slew drivers resized $resized, arm buffers $arm_buffers; port registers a level up $lifted, to other leaves $rehung"
 } else {
   # Setup by sizing only: a pin swap leaves its new pin without a node in the extracted network, so
   # the repair reads that pin without its wire
@@ -559,7 +674,29 @@ set legalise_args {}
 if {[env_or PLACE_MAX_DISPLACEMENT ""] ne ""} {
   lappend legalise_args -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
 }
-detailed_placement {*}$legalise_args
+# On top-37 the timing step's legalisation found no site within that reach for one hold buffer
+# (DPL-0036), and the stage stopped. The island's fillers only keep the placer off the island, so a
+# failed legalisation takes them out and tries again, and then once more with three times the reach.
+if {[catch {detailed_placement {*}$legalise_args} message]} {
+  puts $fh "legalise: $message"
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[string match port_island_fill_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts $fh "legalise: island fillers removed $removed, again"
+  if {[catch {detailed_placement {*}$legalise_args} message]} {
+    puts $fh "legalise: $message"
+    set wide {}
+    foreach value [env_or PLACE_MAX_DISPLACEMENT {100 30}] {
+      lappend wide [expr {3 * $value}]
+    }
+    puts $fh "legalise: again with a reach of $wide"
+    detailed_placement -max_displacement $wide
+  }
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
