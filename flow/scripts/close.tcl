@@ -220,10 +220,11 @@ if {$step eq "clock"} {
   # on its own wire estimate, and on top-37 the leaves moved by -18.9 to +24.4 ps from the global
   # route to the extracted routes: the ungated register tree came earlier than the gated leaves, and
   # the worst extracted path launched 50.8 ps after its capture. A leaf whose registers come more
-  # than CLOSE_BALANCE_EARLY ps before the mean at SS takes delay cells (CLOSE_SKEW_CELL, about
-  # CLOSE_SKEW_DELAY ps each at SS) ahead of its buffer, as many as bring it nearest the mean,
-  # fewer where a register would leave the window, or where the paths from its registers would lose
-  # their setup margin or the paths into them their hold margin.
+  # than CLOSE_BALANCE_EARLY ps before the mean at SS, and whose paths in have less than
+  # CLOSE_BALANCE_SETUP ps of setup slack, takes delay cells (CLOSE_SKEW_CELL) ahead of its buffer.
+  # Each chain is timed in place and taken shorter where a register would leave the window, the
+  # paths out would lose their setup margin or the paths in would fall below CLOSE_BALANCE_HOLD ps of
+  # hold, which the timing step then repairs to its margin.
   set balanced_leaves 0
   set balance_cells 0
   if {[env_or CLOSE_BALANCE_EARLY ""] ne ""} {
@@ -236,68 +237,113 @@ if {$step eq "clock"} {
       }
       dict lappend leaf_pins [$inst getName] $pin
     }
-    set delay $::env(CLOSE_SKEW_DELAY)
+    # the delay of one cell, from CLOSE_SKEW_DELAY at first and then as each chain measures it
+    set cell_delay [expr {double($::env(CLOSE_SKEW_DELAY))}]
     set delay_master [[ord::get_db] findMaster $::env(CLOSE_SKEW_CELL)]
+    set not_critical 0
+
+    proc path_slack {delay_type corner args} {
+      set worst 1e6
+      foreach path [find_timing_paths {*}$args -path_delay $delay_type -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+      }
+      return $worst
+    }
+    proc leaf_arrival {leaf} {
+      return [dict get [::clock_arrival::at_vertex [lindex [[sta_pin [output_iterm $leaf]] vertices] 0] rise 1] core_clk]
+    }
+
     dict for {name pins} $leaf_pins {
       set sum 0.0
-      set latest -1e6
+      set latest {slow -1e6 fast -1e6}
       foreach pin $pins {
-        set offset [sta::time_sta_ui [expr {[dict get $pin_arrivals $pin slow] - [dict get $means slow]}]]
-        set sum [expr {$sum + $offset}]
-        set latest [expr {max($latest, $offset)}]
+        dict for {corner mean} $means {
+          set offset [sta::time_sta_ui [expr {[dict get $pin_arrivals $pin $corner] - $mean}]]
+          dict set latest $corner [expr {max([dict get $latest $corner], $offset)}]
+          if {$corner eq "slow"} {
+            set sum [expr {$sum + $offset}]
+          }
+        }
       }
       set offset [expr {$sum / [llength $pins]}]
       if {$offset >= -$::env(CLOSE_BALANCE_EARLY)} {
         continue
       }
-      set count [expr {int(-$offset / double($delay) + 0.5)}]
-      set launch 1e6
-      foreach path [find_timing_paths -from $pins -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] {
-        set launch [expr {min($launch, [sta::time_sta_ui [$path slack]])}]
-      }
       set instances [lsort -unique [lmap pin $pins {$pin instance}]]
-      set hold 1e6
-      foreach corner {slow fast} {
-        foreach path [find_timing_paths -to $instances -path_delay min -corner $corner -group_path_count 1 -endpoint_path_count 1] {
-          set hold [expr {min($hold, [sta::time_sta_ui [$path slack]])}]
-        }
-      }
-      while {$count > 0 && ($latest + $count * $delay > $::env(CLOSE_PORT_WINDOW) - 10
-                            || $launch - $count * $delay < $setup_margin || $hold - $count * $delay < $hold_margin)} {
-        incr count -1
-      }
-      if {!$count} {
-        puts $fh [format "balance: %s %+.1f ps, %d registers, their setup %.1f ps and hold %.1f ps, left" \
-                    $name $offset [llength $pins] $launch $hold]
+      set capture [path_slack max slow -to $instances]
+      if {$capture >= $::env(CLOSE_BALANCE_SETUP)} {
+        incr not_critical
         continue
       }
+
       set leaf [$block findInst $name]
       set leaf_input [input_iterm $leaf]
       set feed [$leaf_input getNet]
-      $leaf_input disconnect
-      lassign [$leaf getLocation] x y
-      for {set i 0} {$i < $count} {incr i} {
-        set index $balance_cells
-        while {[$block findInst clkbuf_balance_$index] ne "NULL"} {
-          incr index
+      set before [leaf_arrival $leaf]
+      set count [expr {min(6, max(1, int(-$offset / $cell_delay + 0.5)))}]
+      set verdict ""
+      while {$count > 0} {
+        $leaf_input disconnect
+        set chain {}
+        set net $feed
+        lassign [$leaf getLocation] x y
+        for {set i 0} {$i < $count} {incr i} {
+          set index $balance_cells
+          while {[$block findInst clkbuf_balance_$index] ne "NULL"} {
+            incr index
+          }
+          set cell [odb::dbInst_create $block $delay_master clkbuf_balance_$index]
+          set delayed [odb::dbNet_create $block clknet_balance_$index]
+          $delayed setSigType CLOCK
+          [input_iterm $cell] connect $net
+          [output_iterm $cell] connect $delayed
+          $cell setLocation $x $y
+          $cell setPlacementStatus PLACED
+          lappend chain $cell $delayed
+          set net $delayed
+          set balance_cells [expr {$index + 1}]
         }
-        set cell [odb::dbInst_create $block $delay_master clkbuf_balance_$index]
-        set delayed [odb::dbNet_create $block clknet_balance_$index]
-        $delayed setSigType CLOCK
-        [input_iterm $cell] connect $feed
-        [output_iterm $cell] connect $delayed
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-        set feed $delayed
-        set balance_cells [expr {$index + 1}]
+        $leaf_input connect $net
+
+        set launch [path_slack max slow -from $pins]
+        set hold [expr {min([path_slack min slow -to $instances], [path_slack min fast -to $instances])}]
+        set gained [path_slack max slow -to $instances]
+        set after [leaf_arrival $leaf]
+        set shift {}
+        set fits 1
+        dict for {corner time} $after {
+          dict set shift $corner [sta::time_sta_ui [expr {$time - [dict get $before $corner]}]]
+          if {[dict get $latest $corner] + [dict get $shift $corner] > $::env(CLOSE_PORT_WINDOW) - 10} {
+            set fits 0
+          }
+        }
+        set verdict [format "shift %.1f ps at SS and %.1f ps at FF, setup in %.1f to %.1f ps, out %.1f ps, hold %.1f ps" \
+                       [dict get $shift slow] [dict get $shift fast] $capture $gained $launch $hold]
+        if {[dict get $shift slow] > 1.0} {
+          set cell_delay [expr {[dict get $shift slow] / $count}]
+        }
+        if {$fits && $launch >= $setup_margin && $hold >= $::env(CLOSE_BALANCE_HOLD) && $gained > $capture} {
+          break
+        }
+
+        # too far: the chain comes out again, one cell shorter
+        $leaf_input disconnect
+        foreach {cell delayed} $chain {
+          odb::dbInst_destroy $cell
+          odb::dbNet_destroy $delayed
+        }
+        $leaf_input connect $feed
+        incr count -1
       }
-      $leaf_input connect $feed
-      puts $fh [format "balance: %s %+.1f ps, %d registers, latest %+.1f ps, setup %.1f ps, hold %.1f ps, %d delay cells" \
-                  $name $offset [llength $pins] $latest $launch $hold $count]
+      if {!$count} {
+        puts $fh [format "balance: %s %+.1f ps, %d registers, left (one cell: %s)" $name $offset [llength $pins] $verdict]
+        continue
+      }
+      puts $fh [format "balance: %s %+.1f ps, %d registers, %d delay cells, %s" $name $offset [llength $pins] $count $verdict]
       incr balanced_leaves
     }
+    puts $fh "balance: $not_critical early leaves with $::env(CLOSE_BALANCE_SETUP) ps or more of setup in, left"
   }
-
   # Clock pins over the limit. Where a leaf buffer's registers lie in groups apart (top-19: one
   # queue row's buffer drove eight registers 19 um away and two more 98 um away), the registers
   # over the limit get a buffer of their own beside them, fed from the leaf buffer's input, so that
@@ -383,10 +429,12 @@ if {$step eq "clock"} {
       lassign [$inst getLocation] dx dy
       set nearest ""
       set nearest_distance 1e12
+      set loads {}
       foreach term [[sta::sta_to_db_net $net] getITerms] {
         if {![$term isInputSignal]} {
           continue
         }
+        lappend loads [sta_pin $term]
         lassign [[$term getInst] getLocation] lx ly
         set distance [expr {abs($lx - $dx) + abs($ly - $dy)}]
         if {$distance < $nearest_distance} {
@@ -399,8 +447,9 @@ if {$step eq "clock"} {
         continue
       }
       lassign $nearest lx ly
-      # insert_buffer appends a number to the names that it is given
-      set arm [insert_buffer -buffer_cell $::env(CLOSE_ARM_BUFFER) -net [get_full_name $net] \
+      # insert_buffer appends a number to the names that it is given, and with -net it refuses a
+      # driver that is not to be touched (RSZ-3003), so the buffer takes the loads by name
+      set arm [insert_buffer -buffer_cell $::env(CLOSE_ARM_BUFFER) -load_pins $loads \
                  -location [list [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}]] -buffer_name arm_ -net_name armnet_]
       puts $fh [format "slew: %s %s fixed, %.1f ps, buffer %s at its nearest load %.1f um away" \
                   $name $original $worst [get_full_name $arm] [expr {double($nearest_distance) / $dbu}]]
