@@ -563,6 +563,14 @@ those enables is also forced on while the bank's reset register is active. A syn
 needs clock edges, so without these terms a reset of an idle bank would leave its bitmap and
 pointers unknown.
 
+A column's write queue fills its ``WQ_DEPTH`` entries in ring order from the tail, from entry 0
+after reset, and each of its gates serves a group of four entries (0 to 3, 4 to 7 and so on). A
+group's gate passes the clock edge at which a push lands in the group. Its enable is decoded a
+cycle ahead from the tail alone, so the gate may also pass the edge of any other cycle with a push
+when one of the four entries from the tail lies in its group, and it passes no other edge while
+the bank's reset register and ``scan_en`` are low. A cycle without a push therefore gives no
+write-queue group an edge, and a cycle with pushes gives at most two groups one.
+
 At the top, each queue's tail row in the enqueue scheduler and each queue's head row in the
 dequeue head stage have their own gates, as do the head stage's tail-update stages, the
 scheduler's update queue and position, the register file's queue limits (one gate for four

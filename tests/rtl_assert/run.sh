@@ -18,6 +18,7 @@ sources=(
   tb/models/fakeram7_*.sv
   tb/cells/ICGx1_ASAP7_75t_R.sv
   tb/revati_qm_tb.sv
+  tests/rtl_assert/qm_wq_gate_check.sv
 )
 
 # build
@@ -52,6 +53,7 @@ for entry in "${tests[@]}"; do
     failed=1
   elif ! grep -q '^BENCH PASS' "$log"; then
     echo "RTL ASSERT FAIL $name seed $seed: no BENCH PASS ($log)"
+    grep -m1 '^ERROR' "$log"
     failed=1
   else
     echo "pass $name seed $seed"
