@@ -222,11 +222,14 @@ if {$step eq "clock"} {
   # the worst extracted path launched 50.8 ps after its capture. A leaf whose registers come more
   # than CLOSE_BALANCE_EARLY ps before the mean at SS, and whose paths in have less than
   # CLOSE_BALANCE_SETUP ps of setup slack, takes delay cells (CLOSE_SKEW_CELL) ahead of its buffer.
-  # Each chain is timed in place and taken shorter where a register would leave the window, the
-  # paths out would lose their setup margin or the paths in would fall below CLOSE_BALANCE_HOLD ps of
-  # hold, which the timing step then repairs to its margin.
-  set balanced_leaves 0
-  set balance_cells 0
+  # The chain is shortened where a register would leave the window, the paths out would lose their
+  # setup margin or the paths in would fall below CLOSE_BALANCE_HOLD ps of hold, which the timing
+  # step then repairs to its margin.
+  # The leaves are judged here, before any edit, and the chains go in at the end of the step: a pin
+  # taken off a net drops the net's extracted network from the timing, and on top-38 a trial chain
+  # then read a whole branch 54.6 ps early.
+  set balance_plan {}
+  set not_critical 0
   if {[env_or CLOSE_BALANCE_EARLY ""] ne ""} {
     lassign [::clock_arrival::measure core_clk] clock_name pin_arrivals means
     set leaf_pins {}
@@ -237,10 +240,8 @@ if {$step eq "clock"} {
       }
       dict lappend leaf_pins [$inst getName] $pin
     }
-    # the delay of one cell, from CLOSE_SKEW_DELAY at first and then as each chain measures it
-    set cell_delay [expr {double($::env(CLOSE_SKEW_DELAY))}]
-    set delay_master [[ord::get_db] findMaster $::env(CLOSE_SKEW_CELL)]
-    set not_critical 0
+    # one delay cell's delay at SS and FF (ps)
+    lassign $::env(CLOSE_BALANCE_DELAY) delay_slow delay_fast
 
     proc path_slack {delay_type corner args} {
       set worst 1e6
@@ -248,9 +249,6 @@ if {$step eq "clock"} {
         set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
       }
       return $worst
-    }
-    proc leaf_arrival {leaf} {
-      return [dict get [::clock_arrival::at_vertex [lindex [[sta_pin [output_iterm $leaf]] vertices] 0] rise 1] core_clk]
     }
 
     dict for {name pins} $leaf_pins {
@@ -275,75 +273,30 @@ if {$step eq "clock"} {
         incr not_critical
         continue
       }
-
-      set leaf [$block findInst $name]
-      set leaf_input [input_iterm $leaf]
-      set feed [$leaf_input getNet]
-      set before [leaf_arrival $leaf]
-      set count [expr {min(6, max(1, int(-$offset / $cell_delay + 0.5)))}]
-      set verdict ""
-      while {$count > 0} {
-        $leaf_input disconnect
-        set chain {}
-        set net $feed
-        lassign [$leaf getLocation] x y
-        for {set i 0} {$i < $count} {incr i} {
-          set index $balance_cells
-          while {[$block findInst clkbuf_balance_$index] ne "NULL"} {
-            incr index
-          }
-          set cell [odb::dbInst_create $block $delay_master clkbuf_balance_$index]
-          set delayed [odb::dbNet_create $block clknet_balance_$index]
-          $delayed setSigType CLOCK
-          [input_iterm $cell] connect $net
-          [output_iterm $cell] connect $delayed
-          $cell setLocation $x $y
-          $cell setPlacementStatus PLACED
-          lappend chain $cell $delayed
-          set net $delayed
-          set balance_cells [expr {$index + 1}]
-        }
-        $leaf_input connect $net
-
-        set launch [path_slack max slow -from $pins]
-        set hold [expr {min([path_slack min slow -to $instances], [path_slack min fast -to $instances])}]
-        set gained [path_slack max slow -to $instances]
-        set after [leaf_arrival $leaf]
-        set shift {}
-        set fits 1
-        dict for {corner time} $after {
-          dict set shift $corner [sta::time_sta_ui [expr {$time - [dict get $before $corner]}]]
-          if {[dict get $latest $corner] + [dict get $shift $corner] > $::env(CLOSE_PORT_WINDOW) - 10} {
-            set fits 0
-          }
-        }
-        set verdict [format "shift %.1f ps at SS and %.1f ps at FF, setup in %.1f to %.1f ps, out %.1f ps, hold %.1f ps" \
-                       [dict get $shift slow] [dict get $shift fast] $capture $gained $launch $hold]
-        if {[dict get $shift slow] > 1.0} {
-          set cell_delay [expr {[dict get $shift slow] / $count}]
-        }
-        if {$fits && $launch >= $setup_margin && $hold >= $::env(CLOSE_BALANCE_HOLD) && $gained > $capture} {
-          break
-        }
-
-        # too far: the chain comes out again, one cell shorter
-        $leaf_input disconnect
-        foreach {cell delayed} $chain {
-          odb::dbInst_destroy $cell
-          odb::dbNet_destroy $delayed
-        }
-        $leaf_input connect $feed
+      set launch [path_slack max slow -from $pins]
+      set hold_slow [path_slack min slow -to $instances]
+      set hold_fast [path_slack min fast -to $instances]
+      set count [expr {min(6, int(-$offset / $delay_slow + 0.5))}]
+      while {$count > 0 && ([dict get $latest slow] + $count * $delay_slow > $::env(CLOSE_PORT_WINDOW) - 10
+                            || [dict get $latest fast] + $count * $delay_fast > $::env(CLOSE_PORT_WINDOW) - 10
+                            || $launch - $count * $delay_slow < $setup_margin
+                            || $hold_slow - $count * $delay_slow < $::env(CLOSE_BALANCE_HOLD)
+                            || $hold_fast - $count * $delay_fast < $::env(CLOSE_BALANCE_HOLD))} {
         incr count -1
       }
+      set figures [format "%+.1f ps, %d registers, latest %+.1f ps, setup in %.1f ps, out %.1f ps, hold %.1f ps at SS and %.1f ps at FF" \
+                     $offset [llength $pins] [dict get $latest slow] $capture $launch $hold_slow $hold_fast]
       if {!$count} {
-        puts $fh [format "balance: %s %+.1f ps, %d registers, left (one cell: %s)" $name $offset [llength $pins] $verdict]
+        puts $fh "balance: $name $figures, left"
         continue
       }
-      puts $fh [format "balance: %s %+.1f ps, %d registers, %d delay cells, %s" $name $offset [llength $pins] $count $verdict]
-      incr balanced_leaves
+      puts $fh "balance: $name $figures, $count delay cells"
+      dict set balance_plan $name $count
     }
     puts $fh "balance: $not_critical early leaves with $::env(CLOSE_BALANCE_SETUP) ps or more of setup in, left"
+    flush $fh
   }
+
   # Clock pins over the limit. Where a leaf buffer's registers lie in groups apart (top-19: one
   # queue row's buffer drove eight registers 19 um away and two more 98 um away), the registers
   # over the limit get a buffer of their own beside them, fed from the leaf buffer's input, so that
@@ -621,6 +574,37 @@ if {$step eq "clock"} {
     [output_iterm $copy] connect $net
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
+  }
+
+  # the balance chains planned above
+  set balanced_leaves 0
+  set balance_cells 0
+  set balance_index 0
+  set delay_master [[ord::get_db] findMaster $::env(CLOSE_SKEW_CELL)]
+  dict for {name count} $balance_plan {
+    set leaf [$block findInst $name]
+    set leaf_input [input_iterm $leaf]
+    set net [$leaf_input getNet]
+    $leaf_input disconnect
+    lassign [$leaf getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set index $balance_index
+      while {[$block findInst clkbuf_balance_$index] ne "NULL"} {
+        incr index
+      }
+      set cell [odb::dbInst_create $block $delay_master clkbuf_balance_$index]
+      set delayed [odb::dbNet_create $block clknet_balance_$index]
+      $delayed setSigType CLOCK
+      [input_iterm $cell] connect $net
+      [output_iterm $cell] connect $delayed
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      set net $delayed
+      set balance_index [expr {$index + 1}]
+      incr balance_cells
+    }
+    $leaf_input connect $net
+    incr balanced_leaves
   }
 
   puts $fh "clock: leaves delayed $balanced_leaves by $balance_cells cells; leaves split $split, moved $moved; slew drivers resized $resized, arm buffers $arm_buffers; port registers a level up $lifted, to other leaves $rehung"
