@@ -608,6 +608,8 @@ if {$step eq "clock"} {
   }
 
   puts $fh "clock: leaves delayed $balanced_leaves by $balance_cells cells; leaves split $split, moved $moved; slew drivers resized $resized, arm buffers $arm_buffers; port registers a level up $lifted, to other leaves $rehung"
+} elseif {$step eq "legalise"} {
+  # no edits: the cells off the site grid are legalised and rerouted below
 } else {
   # Setup by sizing only: a pin swap leaves its new pin without a node in the extracted network, so
   # the repair reads that pin without its wire
@@ -689,16 +691,54 @@ if {$step eq "clock"} {
     incr skewed
   }
 
+  # Hold repair leaves the island buffers' arm nets alone and gets the island's sites. On top-38 one
+  # of its buffers found no row within the repair's own legalisation reach (DPL-0036), and an
+  # earlier hold buffer at the far end of an arm took 118.1 ps on the arm's slow edge.
+  set arm_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match port_island_fill_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+      continue
+    }
+    if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+      set net [[output_iterm $inst] getNet]
+      if {$net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend arm_nets $net
+      }
+    }
+  }
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+  foreach net $arm_nets {
+    $net setDoNotTouch 0
+  }
+  puts $fh "timing: arm nets kept out of hold repair [llength $arm_nets]"
   puts $fh "timing: clock buffers for skew $skewed"
 }
 
-# Old cells stay put while the new and resized ones are legalised.
+# Old cells stay put while the new, moved and resized ones are legalised. A cell off the site grid
+# is legalised too: on top-38 the clock step moved four leaf buffers onto their registers and then
+# locked them there, since only the master was compared, and the final stage's placement check
+# failed on them (DPL-0006).
+set sites {}
+foreach row [$block getRows] {
+  dict set sites [[$row getBBox] yMin] [list [[$row getBBox] xMin] [$row getSpacing]]
+}
+proc on_site {inst} {
+  global sites
+  lassign [$inst getLocation] x y
+  if {![dict exists $sites $y]} {
+    return 0
+  }
+  lassign [dict get $sites $y] x0 pitch
+  return [expr {($x - $x0) % $pitch == 0}]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [lindex [dict get $before_cells $name] 2] eq [[$inst getMaster] getName]} {
+      && [dict get $before_cells $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+      && [on_site $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
