@@ -15,7 +15,20 @@ foreach cell $::env(ROUTE_FILL_CELLS) {
   }
 }
 filler_placement [lsort -unique $fillers]
+
+# global_connect skips cells that are not to be touched (ODB-0383), which left the supply pins of
+# top-38's 120 island buffers on no net, so they are released for it
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 
 # The database and DEF go out before extraction, which drops the router's patches.
