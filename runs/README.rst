@@ -461,3 +461,25 @@ without fill.
      - 14
      - -
      - top-port-island
+   * - bank-8
+     - qm_bank
+     - 17b0784 (RTL of 1687da3, constraints of 2184bd5; new machine, empty build folder)
+     - final, GDS, views; SIGNOFF PASS
+     - +5.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 4,213 um2
+     - top-leaf-balance
+   * - top-38
+     - revati_qm
+     - b30e518 (top-37's flow to the ECO pass; closing stage of c2f10eb and 455fca4: leaf balance on extracted routes, arm buffers, one clock step, timing step, legalise step; final stage of d8800f6; bank-8)
+     - final, GDS; sign-off run
+     - -30.0 (final stage, extracted; closing stage -45.0)
+     - -326.9
+     - +3.8 (FF, final stage)
+     - 0
+     - 0
+     - -
+     - top-leaf-balance

@@ -9,9 +9,9 @@ and a top level (`revati_qm`, two 128x64 page-table SRAMs), 34 macros in all.
 
 ![Routed top level](runs/top-route.png)
 
-The routed top level (run top-25): the four banks in a 2x2 array around the spine, which holds
+The routed top level (run top-38, which misses setup): the four banks in a 2x2 array around the spine, which holds
 every top-level cell and the two page-table macros, with the plain horizontal channel between
-the north and south pairs. The placement of run top-15 is in `runs/top-place.png` and the routed
+the north and south pairs, and the island of rows for the enqueue pins' buffers at its west end. The placement of run top-15 is in `runs/top-place.png` and the routed
 bank of run bank-5 in `runs/bank-route.png`.
 
 ## Status
@@ -23,7 +23,12 @@ view came out byte for byte the same as bank-7's. The top level has not yet pass
 on the RTL that followed the freeze (below), and the last top that did, run top-25, was built
 from the frozen RTL of 1687da3.
 
-The bank was rebuilt from synthesis on a new machine (run bank-7, from a clean build folder; bank
+The build machine was replaced again, and the bank was rebuilt from an empty build folder as run
+bank-8 (flow of 17b0784). Its figures equal bank-7's, and the sign-off command passed it with
+`--record` (27 checks, +5.0 ps setup and +5.6 ps hold), as did our SLVT share, scan shift and
+idle power checks (`runs/top-leaf-balance.rst`).
+
+Before that, the bank was rebuilt from synthesis on a new machine (run bank-7, from a clean build folder; bank
 RTL of 1687da3, bank constraints of 2184bd5). Its sign-off run with `--record` at commit 0b46d5f
 gave SIGNOFF PASS with 27 checks passed, at +5.0 ps setup and +5.6 ps hold. Our own checks passed
 on it: SLVT share 0.06%, the scan shift of both chains, the idle power ratio (0.31% in each
@@ -106,7 +111,18 @@ dequeue side and the page tables, and the clock leaves moved apart by -18.9 to +
 global route to the extracted routes, which no stage measures again. Its closing stage's two
 clock steps ended at -62.8 ps setup and -19.7 ps hold at FF, and its timing step stopped in
 legalisation on one hold buffer (DPL-0036), so top-37 has no final database and the sign-off
-command has not judged it. The table below still gives top-30's figures.
+command has not judged it.
+
+Run top-38 repeated top-37 exactly up to its ECO pass, on the rebuilt bank, and then took a new
+closing stage (`runs/top-leaf-balance.rst`). Its clock step measures the leaves on the extracted
+routes and delays the early ones that end critical paths, puts a second buffer on the two arm nets
+over the slew limit, and its timing step keeps hold buffers off the arms. The clock step took
+setup from -57.7 to -51.1 ps, the timing step's sizing, skew buffers and hold repair to -44.9 ps
+setup and +6.0 ps hold at FF, and a legalisation step put four leaf buffers back on the site grid
+(commit 455fca4). The final stage reads -30.0 ps setup at SS and +3.8 ps hold at FF. A second
+clock step was tried first and lost 32 ps through its port register moves, so the stage now runs
+one. Top-38's final database, GDS and the sign-off run below are the first on the gated RTL since
+top-30.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -153,7 +169,10 @@ meets both bars. Two survivors are new with the gates (27 and 100) and only hold
 which no port shows, and they are listed in `signoff/pending`. Our RTL assertion run catches 100
 (commit bdbb822, seen failing on a copy of the RTL with that change), but the sign-off command's
 bench builds the kit's clock gate from Liberty and cannot count its edges, so its score still lists
-100. No test catches 27 yet.
+100. The rule that a bank write-queue group gate passes an edge only in a cycle whose pushes can
+reach its group is now in the specification (section Clocks), and a checker bound into every write
+queue in our RTL assertion run fails all 12 tests on a copy of the RTL with mutant 27 (commit
+b076751). The command's bench may not reach inside the design, so its score still lists 27.
 
 The last CI dry run (commit a6ef7df, fresh clone, empty HOME, beside a top tree stage on the
 same machine) ended 8 passed, 0 failed in 21 min 6 s.
