@@ -20,23 +20,23 @@ qm_bank,synth_cells,24811
 qm_bank,timed_endpoints,33416
 qm_bank,wire_length_um,238504
 revati_qm,bench_deq_latency_cycles,8
-revati_qm,bench_deq_per_kcycle,3939
-revati_qm,bench_enq_per_kcycle,3996
-revati_qm,bench_idle_end_ns,15565
-revati_qm,bench_idle_start_ns,12565
+revati_qm,bench_deq_per_kcycle,3942
+revati_qm,bench_enq_per_kcycle,3999
+revati_qm,bench_idle_end_ns,15562
+revati_qm,bench_idle_start_ns,12562
 revati_qm,bench_load_end_ns,11542
 revati_qm,bench_load_start_ns,1542
 revati_qm,bench_mbist_cycles,2619
-revati_qm,cell_area_um2,5865.27
+revati_qm,cell_area_um2,6061.88
 revati_qm,core_area_um2,66815.1
 revati_qm,die_area_um2,67942.3
-revati_qm,excepted_endpoints,15676
+revati_qm,excepted_endpoints,14836
 revati_qm,exceptions,18
-revati_qm,hold_slack_ns,0.006067
+revati_qm,hold_slack_ns,0.003797
 revati_qm,max_delays_ns,1
 revati_qm,period_ns,1
-revati_qm,power_mw,174.908
-revati_qm,setup_slack_ns,0.008786
-revati_qm,synth_cells,36259
-revati_qm,timed_endpoints,41705
-revati_qm,wire_length_um,473154
+revati_qm,power_mw,175.528
+revati_qm,setup_slack_ns,-0.029739
+revati_qm,synth_cells,36290
+revati_qm,timed_endpoints,41925
+revati_qm,wire_length_um,477689

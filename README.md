@@ -122,7 +122,13 @@ setup and +6.0 ps hold at FF, and a legalisation step put four leaf buffers back
 (commit 455fca4). The final stage reads -30.0 ps setup at SS and +3.8 ps hold at FF. A second
 clock step was tried first and lost 32 ps through its port register moves, so the stage now runs
 one. Top-38's final database, GDS and the sign-off run below are the first on the gated RTL since
-top-30.
+top-30. The sign-off command (run with `--record` at d8800f6, with bank-8's record) gives SIGNOFF
+OPEN with 26 checks passed: setup -29.7 ps at SS on 27 endpoints (the enqueue inputs into
+`head_takes_q`), the port register window (61.0 ps at FF on `nonempty[19]`, 9 registers over
+50 ps) and the slew on two clock leaf buffers' inputs (387.1 ps against 320). Hold (+3.8 ps), the
+clock slew at the registers, output setup, IR drop, DRC, LVS, equivalence and the rest pass. Flat
+timing reads -68.1 ps setup and -0.2 ps hold: after routing, the gates of banks 1 and 3 reach their
+clock pins 50 ps later than those of banks 0 and 2, which the tree stage's estimate did not show.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -130,27 +136,27 @@ top-30.
 | Sustained dequeue rate, uniform traffic | 3,600 entries / 1000 cycles | 3,942 | bench `+test=workload`, sign-off RTL checks, b30e518 |
 | Dequeue latency, request to response | 11 cycles | 8 | every bench run; sign-off RTL checks, b30e518 |
 | MBIST run, mode pin to done | 8,000 cycles | 2,619 | bench `+test=mbist`, sign-off RTL checks, b30e518 |
-| Bank setup slack at SS, routed and extracted, all four modes | 0 | +5.0 ps | bank-7 sign-off, 0b46d5f |
-| Bank hold slack at FF, routed and extracted, all four modes | 0 | +5.6 ps | bank-7 sign-off, 0b46d5f |
+| Bank setup slack at SS, routed and extracted, all four modes | 0 | +5.0 ps | bank-8 sign-off, 17b0784 (bank-7 the same) |
+| Bank hold slack at FF, routed and extracted, all four modes | 0 | +5.6 ps | bank-8 sign-off, 17b0784 (bank-7 the same) |
 | Bank port registers from the mean clock arrival | 30 ps | 29.2 ps | bank-7 (flow report), 0b46d5f |
-| Bank static IR drop, DRC, LVS, equivalence, crossings | as specified | passed | bank-7 sign-off, 0b46d5f |
-| Bank mutants caught, all modules and control | 26 of 30, 14 of 20 | passed | bank-7 sign-off, 0b46d5f |
-| Top setup slack at SS, routed and extracted, all four modes | 0 | -68.3 ps, output setup -29.4 ps (fails; top-25 on the frozen RTL: +8.8 ps) | top-30 sign-off, b30e518 (top-25 at 62868e1) |
-| Top hold slack at FF, routed and extracted, all four modes | 0 | -5.0 ps (fails; top-25: +6.1 ps) | top-30 sign-off, b30e518 (top-25 at 62868e1) |
-| Top setup and hold in the flow's final report | 0 | -69.5 ps, -5.0 ps (top-25: +8.8 ps, +6.1 ps) | top-30 final, b30e518 (top-25 at 62868e1) |
-| Top router markers | 0 | 0 | top-30, b30e518 (top-25 also) |
-| Top port registers from the mean clock arrival | 50 ps (sign-off) | 53.9 ps (fails; top-25: 41.0 ps) | top-30 sign-off, b30e518 (top-25 at 62868e1) |
-| Top clock slew at the registers, TT | 60 ps | 72.2 ps, closing stage off (fails; top-25: 56.5 ps) | top-30 sign-off, b30e518 (top-25 at 62868e1) |
-| Top static IR drop (the top's share) | 2.0% | 1.74% VDD, 1.85% VSS (174.9 mW with the banks) | top-25 sign-off, 62868e1 (top-30's run, from a separate build folder, left the banks' power out) |
-| Top LVS, equivalence, gate-level simulation, crossings | as specified | passed | top-30 sign-off, b30e518 (top-25 also) |
-| Top DRC and mutants | as specified | passed | top-30 sign-off, b30e518 (top-25 also) |
-| Top sign-off run, all checks | SIGNOFF PASS | SIGNOFF FAIL, 25 passed; slack, clocks, electrical, levels and record fail (the last two from its separate build folder) | top-30 sign-off, b30e518 (top-25 at 62868e1: SIGNOFF PASS, 29 passed) |
-| Flat timing across both levels, all four modes, setup at SS and hold at FF | 0 | setup -96.7 ps, hold -5.0 ps (fails; top-25: +8.0 ps, +4.5 ps) | own check on top-30 with bank-7, b30e518 (top-25 at 62868e1) |
-| Bank port budgets against the top's own paths | every group within budget | 5 groups miss (fails) | own check on top-30, b30e518 (top-25: 7 groups) |
-| Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-30 with bank-7, b30e518 (top-25 also) |
+| Bank static IR drop, DRC, LVS, equivalence, crossings | as specified | passed | bank-8 sign-off, 17b0784 |
+| Bank mutants caught, all modules and control | 26 of 30, 14 of 20 | passed | bank-8 sign-off, 17b0784 |
+| Top setup slack at SS, routed and extracted, all four modes | 0 | -29.7 ps, 27 of 10,288 endpoints, enqueue inputs into `head_takes_q` (fails; top-30: -68.3 ps; top-25 on the frozen RTL: +8.8 ps) | top-38 sign-off, d8800f6 |
+| Top hold slack at FF, routed and extracted, all four modes | 0 | +3.8 ps (top-30: -5.0 ps) | top-38 sign-off, d8800f6 |
+| Top setup and hold in the flow's final report | 0 | -30.0 ps, +3.8 ps (top-30: -69.5 ps, -5.0 ps) | top-38 final, d8800f6 |
+| Top router markers | 0 | 0 | top-38, d8800f6 (top-30 and top-25 also) |
+| Top port registers from the mean clock arrival | 50 ps (sign-off) | 61.0 ps at FF, `nonempty[19]`, 9 of 528 over (fails; top-30: 53.9 ps) | top-38 sign-off, d8800f6 |
+| Top clock slew at the registers, TT | 60 ps | passed (top-30: 72.2 ps with the closing stage off) | top-38 sign-off, d8800f6 |
+| Top static IR drop (the top's share) | 2.0% | 1.74% VDD, 1.85% VSS (175.5 mW with the banks) | top-38 sign-off, d8800f6 |
+| Top LVS, equivalence, gate-level simulation, crossings | as specified | passed | top-38 sign-off, d8800f6 |
+| Top DRC and mutants | as specified | passed | top-38 sign-off, d8800f6 |
+| Top sign-off run, all checks | SIGNOFF PASS | SIGNOFF OPEN, 26 passed; slack, clocks (port register window) and electrical (slew 387.1 ps at SS on the input of `clkbuf_leaf_43_core_clk_regs`, 2 pins over 320 ps) open | top-38 sign-off, d8800f6 (top-25 at 62868e1: SIGNOFF PASS) |
+| Flat timing across both levels, all four modes, setup at SS and hold at FF | 0 | setup -68.1 ps, hold -0.2 ps (fails; top-30: -96.7 ps, -5.0 ps) | own check on top-38 with bank-8, d8800f6 |
+| Bank port budgets against the top's own paths | every group within budget | 14 pins miss (fails; top-30: 5 groups) | own check on top-38, d8800f6 |
+| Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-38 with bank-8, d8800f6 |
 | Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off RTL checks, b30e518 |
 | Lines and branches covered, all runs | 90% | 99.7% (1,019 of 1,022), 98.7% (391 of 396) | sign-off RTL checks, b30e518 |
-| SLVT share of cells | 35% | 0.06% bank, 8.83% top | bank-7, 0b46d5f (final); top-30, b30e518 (final; top-25: 9.54%) |
+| SLVT share of cells | 35% | 0.06% bank, 8.77% top | bank-8, 17b0784 (final); top-38, d8800f6 (final) |
 | Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.226, 11.88 um | top-29 floorplan, b30e518 (top-15 the same) |
 | Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,811 | bank-7 synthesis, 0b46d5f |
 | Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 36,296 | top-29 synthesis, b30e518 |
@@ -178,9 +184,10 @@ The last CI dry run (commit a6ef7df, fresh clone, empty HOME, beside a top tree 
 same machine) ended 8 passed, 0 failed in 21 min 6 s.
 
 What is open is listed in `signoff/pending` with its figure: the top's closure on the current
-RTL (its sign-off misses on top-30 under `revati_qm:slack`, `revati_qm:clocks` and
-`revati_qm:electrical`), flat timing (-96.7 ps on top-30), the top's own idle power (17.46% on
-top-30 against 15%) and the bank's port budgets (5 groups on top-30).
+RTL (its sign-off misses on top-38 under `revati_qm:slack`, `revati_qm:clocks` and
+`revati_qm:electrical`), flat timing (-68.1 ps on top-38, from the late clocks of banks 1 and 3),
+the top's own idle power (17.46% on top-30 against 15%; not yet measured on top-38) and the bank's
+port budgets (14 pins on top-38).
 
 The size of the top level is about twice its plan (`runs/first-synthesis.rst`). The locked limits
 give planned cell counts of 48,000 for the bank and 34,000 for the top, twice the specification's
