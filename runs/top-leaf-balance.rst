@@ -124,3 +124,70 @@ later for setup, so the enqueue inputs read 15 ps better there. The first sign-o
 database failed its grid check: global_connect skips cells that are not to be touched, so the
 supply pins of the 120 island buffers were on no net. The final stage now releases them for it,
 and the final stage and GDS were made again before the sign-off run below.
+
+Sign-off and own checks
+-----------------------
+
+The sign-off command ran on top-38 at d8800f6 with ``--record``, after bank-8's own record:
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 25 items passed, 326 s
+           fail slew/func/SS: 2 pins over; worst clkbuf_leaf_43_core_clk_regs/A 0.3871 ns (at most 0.32), clkbuf_leaf_47_core_clk_regs/A 0.327 ns (at most 0.32)
+   OPEN  slack        69 of 72 items passed, 328 s
+           fail setup/func/SS: -0.029739 ns (at least 0), enq0_queue[1] to u_enq_sched.u_skid.head_takes_q[21]$_SDFFE_PN0P_/D; 27 of 10288 endpoints miss, by 0.3195 ns in all
+   OPEN  clocks       29 of 32 items passed, 887 s
+           fail port_skew/func/FF/core_clk: 0.061021 ns (at most 0.05), u_deq_ctrl.u_head.nonempty[19]$_SDFF_PN0_/CLK at 0.3454, mean 0.2844; 9 of 528 port registers over
+   SIGNOFF OPEN revati_qm (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Hold (+3.8 ps at FF), the clock slew at the registers, output setup, the static drop (1.74% on VDD
+and 1.85% on VSS at 175.5 mW), DRC, LVS, equivalence, crossings, the bench, gate-level simulation,
+coverage and mutants passed.
+
+.. list-table:: Top on the gated RTL, sign-off and own checks
+   :header-rows: 1
+
+   * - Figure
+     - top-30
+     - top-38
+   * - Setup at SS (sign-off)
+     - -68.3 ps, 125 endpoints
+     - -29.7 ps, 27 endpoints
+   * - Output setup at SS
+     - -29.4 ps
+     - passed
+   * - Hold at FF
+     - -5.0 ps
+     - +3.8 ps
+   * - Port register window
+     - 53.9 ps
+     - 61.0 ps
+   * - Clock slew at the registers, TT
+     - 72.2 ps
+     - passed
+   * - Cell slew
+     - 348.8 ps
+     - 387.1 ps
+   * - Flat timing, setup and hold
+     - -96.7 ps, -5.0 ps
+     - -68.1 ps, -0.2 ps
+   * - Bank port budgets
+     - 5 groups
+     - 14 pins
+
+Our SLVT share check gave 8.77% and the scan shift simulation passed all 11 chains. Flat timing
+fails because the banks are not clocked alike after routing:
+
+.. code-block:: text
+
+     level    clock     registers    mean port regs    mean     min     max   skew  offset
+     top      core_clk       4585   466.6       529   473.3   431.6   506.1   74.5
+     u_bank0  core_clk       3937   486.6       546   490.7   457.3   506.7   49.4   +24.1
+     u_bank1  core_clk       3937   537.4       546   541.5   508.1   557.5   49.4   +74.9
+
+In the top's final timing the bank gates of banks 0 and 2 take 111.8 and 112.9 ps to their bank's
+clock pin at SS, and those of banks 1 and 3 171.5 and 171.8 ps, where the tree stage's estimate
+had all four pins at 167.8 ps. The routed gate nets of banks 1 and 3 were not looked into. The
+late banks also make the port budget check fail on the earliest arrivals at their inputs (down to
+-41.2 ps), beside the outside paths from ``mbist_done`` and ``rd_data_valid``. The idle power check
+on top-38 had not finished when this record was written.
