@@ -190,4 +190,5 @@ clock pin at SS, and those of banks 1 and 3 171.5 and 171.8 ps, where the tree s
 had all four pins at 167.8 ps. The routed gate nets of banks 1 and 3 were not looked into. The
 late banks also make the port budget check fail on the earliest arrivals at their inputs (down to
 -41.2 ps), beside the outside paths from ``mbist_done`` and ``rd_data_valid``. The idle power check
-on top-38 had not finished when this record was written.
+gives the whole design 5.74% of its full-load standard-cell power and the top alone 16.34% (top-30:
+6.24% and 17.46%), so the top's own share still misses 15%.

@@ -160,8 +160,8 @@ clock pins 50 ps later than those of banks 0 and 2, which the tree stage's estim
 | Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.226, 11.88 um | top-29 floorplan, b30e518 (top-15 the same) |
 | Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,811 | bank-7 synthesis, 0b46d5f |
 | Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 36,296 | top-29 synthesis, b30e518 |
-| Idle to full-load standard-cell power, banks | 15% | 0.31% | own check, bank-7, 0b46d5f |
-| Idle to full-load standard-cell power, whole design | 15% | 6.24% (top alone 17.46%, which the own check also holds to 15% and fails); estimate on a layout that misses timing | own check on top-30 with bank-7, b30e518 (top-25 at 62868e1: 11.98%, top alone 37.60%) |
+| Idle to full-load standard-cell power, banks | 15% | 0.31% | own check, bank-8, 17b0784 (bank-7 the same) |
+| Idle to full-load standard-cell power, whole design | 15% | 5.74% (top alone 16.34%, which the own check also holds to 15% and fails) | own check on top-38 with bank-8, d8800f6 (top-30: 6.24%, top alone 17.46%) |
 
 What is closed: the specification and review table, both protocol models and the reference
 model, the full RTL of both levels, the testbench (twelve runs, all passing), the constraints of
@@ -186,8 +186,8 @@ same machine) ended 8 passed, 0 failed in 21 min 6 s.
 What is open is listed in `signoff/pending` with its figure: the top's closure on the current
 RTL (its sign-off misses on top-38 under `revati_qm:slack`, `revati_qm:clocks` and
 `revati_qm:electrical`), flat timing (-68.1 ps on top-38, from the late clocks of banks 1 and 3),
-the top's own idle power (17.46% on top-30 against 15%; not yet measured on top-38) and the bank's
-port budgets (14 pins on top-38).
+the top's own idle power (16.34% on top-38 against 15%) and the bank's port budgets (14 pins on
+top-38).
 
 The size of the top level is about twice its plan (`runs/first-synthesis.rst`). The locked limits
 give planned cell counts of 48,000 for the bank and 34,000 for the top, twice the specification's
