@@ -138,7 +138,7 @@ clock pins 50 ps later than those of banks 0 and 2, which the tree stage's estim
 | MBIST run, mode pin to done | 8,000 cycles | 2,619 | bench `+test=mbist`, sign-off RTL checks, b30e518 |
 | Bank setup slack at SS, routed and extracted, all four modes | 0 | +5.0 ps | bank-8 sign-off, 17b0784 (bank-7 the same) |
 | Bank hold slack at FF, routed and extracted, all four modes | 0 | +5.6 ps | bank-8 sign-off, 17b0784 (bank-7 the same) |
-| Bank port registers from the mean clock arrival | 30 ps | 29.2 ps | bank-7 (flow report), 0b46d5f |
+| Bank port registers from the mean clock arrival | 30 ps | 29.2 ps | bank-8 (flow report), 17b0784 (bank-7 the same) |
 | Bank static IR drop, DRC, LVS, equivalence, crossings | as specified | passed | bank-8 sign-off, 17b0784 |
 | Bank mutants caught, all modules and control | 26 of 30, 14 of 20 | passed | bank-8 sign-off, 17b0784 |
 | Top setup slack at SS, routed and extracted, all four modes | 0 | -29.7 ps, 27 of 10,288 endpoints, enqueue inputs into `head_takes_q` (fails; top-30: -68.3 ps; top-25 on the frozen RTL: +8.8 ps) | top-38 sign-off, d8800f6 |
@@ -154,12 +154,12 @@ clock pins 50 ps later than those of banks 0 and 2, which the tree stage's estim
 | Flat timing across both levels, all four modes, setup at SS and hold at FF | 0 | setup -68.1 ps, hold -0.2 ps (fails; top-30: -96.7 ps, -5.0 ps) | own check on top-38 with bank-8, d8800f6 |
 | Bank port budgets against the top's own paths | every group within budget | 14 pins miss (fails; top-30: 5 groups) | own check on top-38, d8800f6 |
 | Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-38 with bank-8, d8800f6 |
-| Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off RTL checks, b30e518 |
-| Lines and branches covered, all runs | 90% | 99.7% (1,019 of 1,022), 98.7% (391 of 396) | sign-off RTL checks, b30e518 |
+| Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | sign-off RTL checks, b30e518 (mutants check passed again in the top-38 sign-off, d8800f6, same survivors) |
+| Lines and branches covered, all runs | 90% | 99.7% (1,019 of 1,022), 98.7% (391 of 396) | sign-off RTL checks, b30e518 (coverage check passed again in the top-38 sign-off, d8800f6, on the same RTL) |
 | SLVT share of cells | 35% | 0.06% bank, 8.77% top | bank-8, 17b0784 (final); top-38, d8800f6 (final) |
 | Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.226, 11.88 um | top-29 floorplan, b30e518 (top-15 the same) |
-| Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,811 | bank-7 synthesis, 0b46d5f |
-| Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 36,296 | top-29 synthesis, b30e518 |
+| Bank cells at synthesis (plan about 24,000) | 72,000 (1.5 x the locked 48,000) | 24,811 | bank-8 synthesis, 17b0784 (bank-7 the same) |
+| Top cells at synthesis (plan about 17,000) | 51,000 (1.5 x the locked 34,000) | 36,296 | top-38 synthesis, d8800f6 (top-29 the same) |
 | Idle to full-load standard-cell power, banks | 15% | 0.31% | own check, bank-8, 17b0784 (bank-7 the same) |
 | Idle to full-load standard-cell power, whole design | 15% | 5.74% (top alone 16.34%, which the own check also holds to 15% and fails) | own check on top-38 with bank-8, d8800f6 (top-30: 6.24%, top alone 17.46%) |
 
