@@ -470,7 +470,8 @@ the two-cycle response of AHB-Lite: one cycle with ``ahb_hreadyout`` low and ``a
 then one with both high. ``ahb_hresp`` is low in every other cycle. ``ahb_hreadyout`` is high
 whenever no transfer is in its data phase.
 
-Unmapped addresses read 0 and ignore writes, with an OKAY response. Writes to read-only
+A write takes only the bits of the listed fields. Unmapped addresses read 0 and ignore writes,
+with an OKAY response. Writes to read-only
 registers are ignored, except that a write of any value to a counter marked "write clears" sets
 it to zero. A register write is performed in the core domain before its transfer completes.
 
@@ -522,7 +523,7 @@ it to zero. A register write is performed in the core domain before its transfer
      - ``QLIMIT0`` .. ``31``
      - RW
      - 224
-     - [7:0] limit in entries; a write above 224 sets 224
+     - [7:0] limit in entries; a value above 224 in bits [7:0] sets 224
    * - 0x180 + 4q
      - ``QCOUNT0`` .. ``31``
      - RO
@@ -683,9 +684,14 @@ high again by cycle *x* + 16. The register file is not re-initialised: limits, c
 is empty and ``nonempty`` is 0.
 
 If ``mbist_mode`` falls before a run has completed, the run is abandoned and the result
-registers carry no meaning until the next completed run or a core reset. If it falls during
-the sixteen drain cycles, before the test muxes have switched, the block returns to functional
-operation with its queues intact.
+registers carry no meaning until the next completed run or a core reset. If ``mbist_mode`` is
+first sampled low at the end of cycle *x* <= *a* + 16, before the test muxes have switched, the
+block returns to functional operation with its queues intact. ``deq_req_ready`` is then high
+again by cycle *x* + 16, and enqueue ready follows the skid buffers as in normal operation. From
+*x* = *a* + 17 the exit re-initialises the block as above.
+
+If ``mbist_mode`` rises again before the exit has finished, cycle *a* of the new entry is the
+later of its own sample and *x* + 10.
 
 
 Resets
@@ -735,8 +741,9 @@ and at least 20 before it is sampled high, gets the two-cycle ERROR response aft
 wait states, or at most 20 when it is the first transfer after a fabric reset. A transfer whose
 address phase comes at least 12 ``fab_clk`` cycles after ``core_rst_n`` is sampled high is
 served normally, with at most 40 wait states. A transfer that overlaps these windows, including
-one that is in its data phase when the reset begins, ends either OKAY (the core performed it
-before its reset) or ERROR. A write that ends in ERROR is never performed
+one that is in its data phase when the reset begins, ends either OKAY or ERROR. OKAY means that
+the core performed it before the reset began, or after it ended when its address phase came
+after ``core_rst_n`` was sampled high. A write that ends in ERROR is never performed
 after the reset, and the reset clears every register it could have written before.
 
 Fabric reset
@@ -747,8 +754,9 @@ dequeue, the bitmap, MBIST and every register keep working and keep their values
 access that the reset interrupts is performed on the core side whole or not at all: a write
 either stores its full value or none.
 
-While ``fab_rst_n`` is low the manager is in reset too and must not start transfers.
-``ahb_hreadyout`` is high and ``ahb_hresp`` low. The synchronized fabric reset ends two
+While ``fab_rst_n`` is low the manager is in reset too and must not start transfers. From the
+fourth rising edge of ``fab_clk`` that samples ``fab_rst_n`` low, ``ahb_hreadyout`` is high and
+``ahb_hresp`` low. The synchronized fabric reset ends two
 ``fab_clk`` cycles after the pin is first sampled high, but the manager can start a transfer in
 the first cycle after the pin rises. Such a transfer is captured, ``ahb_hreadyout`` stays low
 while the synchronized reset is active, and the transfer is then served normally. The first
