@@ -313,7 +313,9 @@ Queue limits
 ------------
 
 Each queue has a limit register (``QLIMIT``), 224 after reset, and no queue ever holds more
-than 224 entries because a write above 224 sets the register to 224. No entry is ever
+than 224 entries because a write above 224 sets the register to 224. A write of 1 to 3 sets it
+to 4, the most entries that one set can give a queue, so a set always finds room in an empty
+queue whose limit is not 0. No entry is ever
 discarded. A set in which an entry would take its queue past the limit waits in the skid
 buffers, with ready falling as they fill, until the dequeue side has made room.
 
@@ -523,7 +525,8 @@ it to zero. A register write is performed in the core domain before its transfer
      - ``QLIMIT0`` .. ``31``
      - RW
      - 224
-     - [7:0] limit in entries; a value above 224 in bits [7:0] sets 224
+     - [7:0] limit in entries; a value above 224 in bits [7:0] sets 224, and a value of 1 to 3
+       sets 4
    * - 0x180 + 4q
      - ``QCOUNT0`` .. ``31``
      - RO

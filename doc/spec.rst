@@ -262,6 +262,10 @@ buffers, and the per-port ``LIMIT_HOLD`` counters count the cycles. The cost is 
 blocking: one queue at its limit holds all four ports. Admission belongs to the ingress pipe,
 which sees ``nonempty`` and can read each queue's count.
 
+A set can give one queue up to four entries, so a limit of 1 to 3 would hold such a set even
+with its queue empty, and with it every port for good. The register file therefore stores a
+write of 1 to 3 as 4, and the room check itself stays a plain compare.
+
 To keep the subtraction and the compare out of the scheduler loop, the room of each queue for
 one to four more entries is registered a cycle ahead, from the head position of that cycle. The
 head register is written at the end of the head stage, so a dequeue's room reaches the scheduler

@@ -71,7 +71,11 @@ class QueueManager:
         self.responses = {}
 
     # room rule: count after the write may not exceed the limit or the cap
+    # a limit of 1 to 3 is stored as 4, the most entries of one set for a queue
     def set_limit(self, queue, value):
+        value &= 0xFF
+        if 0 < value < NUM_PORTS:
+            value = NUM_PORTS
         self.limit[queue] = min(value, QUEUE_CAP)
 
     def count(self, queue):
@@ -296,19 +300,28 @@ def selftest(args):
     out = [r for r in out if r]
     expect("unaligned head lanes", out[0]["mask"] == 0b1111)
 
-    # limit hold: limit 2, third entry waits until a dequeue makes room
+    # limit hold: limit 4, fifth entry waits until a dequeue makes room
     model = make()
-    model.set_limit(9, 2)
-    for entry in range(3):
+    model.set_limit(9, 4)
+    for entry in range(5):
         model.step([(9, entry)])
         model.step()
     for _ in range(VISIBILITY + 2):
         model.step()
-    expect("limit holds third entry", model.count(9) == 2 and model.limit_hold[0] > 0)
+    expect("limit holds fifth entry", model.count(9) == 4 and model.limit_hold[0] > 0)
     model.step(deq=9)
     for _ in range(VISIBILITY + 4):
         model.step()
-    expect("third entry after room", model.count(9) == 1)
+    expect("fifth entry after room", model.count(9) == 1)
+
+    # a limit of 1 to 3 reads 4, so a whole set fits an empty queue
+    model = make()
+    model.set_limit(6, 2)
+    expect("limit 2 stored as 4", model.limit[6] == NUM_PORTS)
+    model.step([(6, 0), (6, 1), (6, 2), None])
+    for _ in range(VISIBILITY + 2):
+        model.step()
+    expect("three entries under limit 2", model.count(6) == 3)
 
     # cap: limit writes above 224 read back as 224
     model = make()

@@ -769,7 +769,11 @@ module revati_qm_tb;
     ahb_transfer(1, address, 3'd2, value, pick_other_wait(), unused, error, aborted);
     if (error || aborted) fail($sformatf("AHB write of %08h to %03h failed", value, address));
     else if (address >= REG_QLIMIT && address < REG_QCOUNT) begin
-      limit_model[5'((address - REG_QLIMIT) >> 2)] = int'(value[7:0]) > CAP ? CAP : int'(value[7:0]);
+      int limit;
+      limit = int'(value[7:0]);
+      if (limit > CAP) limit = CAP;
+      else if (limit > 0 && limit < 4) limit = 4;
+      limit_model[5'((address - REG_QLIMIT) >> 2)] = limit;
     end
   endtask
 
@@ -1628,6 +1632,31 @@ module revati_qm_tb;
     end
     probe_queue = -1;
     reg_write(word_address(REG_QLIMIT, 24), CAP);
+    for (int p = 0; p < 4; p++) reg_write(word_address(REG_LIMIT_HOLD, p), 0);
+
+    // A limit of 1 to 3 reads back as 4, the most entries that one set gives a queue, so a set
+    // of three entries for an empty queue with limit 2 goes ahead, and so does the next set.
+    reg_write(word_address(REG_QLIMIT, 5), 1);
+    reg_write(word_address(REG_QLIMIT, 6), 2);
+    reg_write(word_address(REG_QLIMIT, 10), 32'h103);
+    reg_write(word_address(REG_QLIMIT, 11), 4);
+    reg_check(word_address(REG_QLIMIT, 5), 4, 32'hff);
+    reg_check(word_address(REG_QLIMIT, 6), 4, 32'hff);
+    reg_check(word_address(REG_QLIMIT, 10), 4, 32'hff);
+    reg_check(word_address(REG_QLIMIT, 11), 4, 32'hff);
+    wait_cycles(140);
+    for (int p = 0; p < 3; p++) push_item(p, 6);
+    wait_cycles(1);
+    push_item(3, 17);
+    stop_ingress(200);
+    wait_cycles(30);
+    reg_check(word_address(REG_QCOUNT, 6), 3, 32'hff);
+    reg_check(word_address(REG_QCOUNT, 17), 1, 32'hff);
+    drain(500);
+    reg_write(word_address(REG_QLIMIT, 5), CAP);
+    reg_write(word_address(REG_QLIMIT, 6), CAP);
+    reg_write(word_address(REG_QLIMIT, 10), CAP);
+    reg_write(word_address(REG_QLIMIT, 11), CAP);
     for (int p = 0; p < 4; p++) reg_write(word_address(REG_LIMIT_HOLD, p), 0);
 
     // single error in bank 2, read back while still in the write queue

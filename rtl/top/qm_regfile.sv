@@ -42,6 +42,7 @@ module qm_regfile import qm_pkg::*; (
 
   localparam logic [31:0] ID_VALUE = 32'h5251_0100;
   localparam logic [7:0] LIMIT_MAX = 8'(QUEUE_CAP);
+  localparam logic [7:0] LIMIT_MIN = 8'(NUM_PORTS);
   localparam logic [3:0] FLAG_HOLD = 4'd10;
 
   // access in flight
@@ -310,9 +311,19 @@ module qm_regfile import qm_pkg::*; (
   end
 
   // queue limits
+  // A limit of 1 to 3 is stored as 4, because a set can give one queue four entries and a set
+  // over its queue's limit would otherwise wait even with the queue empty.
   logic [7:0] limit_value;
 
-  assign limit_value = access_wdata[7:0] > LIMIT_MAX ? LIMIT_MAX : access_wdata[7:0];
+  always_comb begin
+    if (access_wdata[7:0] > LIMIT_MAX) begin
+      limit_value = LIMIT_MAX;
+    end else if (access_wdata[7:0] != '0 && access_wdata[7:0] < LIMIT_MIN) begin
+      limit_value = LIMIT_MIN;
+    end else begin
+      limit_value = access_wdata[7:0];
+    end
+  end
 
   for (genvar queue = 0; queue < NUM_QUEUES; queue++) begin : g_limit
     logic [7:0] limit_q;
