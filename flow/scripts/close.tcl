@@ -36,10 +36,10 @@ set hold_margin $::env(CLOSE_HOLD_MARGIN)
 
 # Limits with their margins. The library's 320 ps slew limit is tightened, since the routes of
 # resized cells change a little. Pins of the banks and ports have no limit of their own and are
-# passed over.
+# passed over. The data pins and the clock pins over the limit are listed apart.
 set_max_transition $::env(CLOSE_SLEW_LIMIT) [current_design]
 
-proc slew_violators {} {
+proc slew_violators {{clock 0}} {
   global out
   set file $out/reports/close_slew.rpt
   report_check_types -max_slew -violators -corner slow > $file
@@ -47,7 +47,7 @@ proc slew_violators {} {
   set pins {}
   foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} [read $fh]] {
     set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || [$pin is_top_level_port] || [sta::is_clock $pin]} {
+    if {$pin eq "NULL" || [$pin is_top_level_port] || [sta::is_clock $pin] != $clock} {
       continue
     }
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
@@ -611,6 +611,33 @@ if {$step eq "clock"} {
 } elseif {$step eq "legalise"} {
   # no edits: the cells off the site grid are legalised and rerouted below
 } else {
+  # Clock buffer inputs over the slew limit take a larger driver. The clock step moves a leaf onto
+  # its registers, away from the buffer that feeds it, and on top-38 the sign-off read 387.1 ps at
+  # the input of such a leaf. This runs ahead of the repairs, so that they see the new arrivals.
+  set clock_resized 0
+  set clock_drivers {}
+  foreach pin [slew_violators 1] {
+    lassign [driver_of $pin] inst net
+    if {$inst ne "" && ![$inst isDoNotTouch]} {
+      dict set clock_drivers [$inst getName] [list $inst $net]
+    }
+  }
+  dict for {name driver} $clock_drivers {
+    lassign $driver inst net
+    set original [[$inst getMaster] getName]
+    set before [worst_slew $net]
+    foreach larger [larger_cells $inst] {
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      if {[worst_slew $net] <= $::env(CLOSE_SLEW_LIMIT)} {
+        break
+      }
+    }
+    puts $fh [format "clock slew: %s %s -> %s, %.1f -> %.1f ps" $name $original [[$inst getMaster] getName] \
+                $before [worst_slew $net]]
+    incr clock_resized
+  }
+  puts $fh "timing: clock drivers resized for slew $clock_resized"
+
   # Setup by sizing only: a pin swap leaves its new pin without a node in the extracted network, so
   # the repair reads that pin without its wire
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence vt_swap,sizeup -skip_last_gasp

@@ -136,7 +136,27 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns [env_or ROUTE_REPAIR_TNS $::env(CTS_REPAIR_TNS)] \
   -max_iterations [env_or ROUTE_REPAIR_ITERATIONS 100000] -verbose
+# Hold buffers stay off the island buffers' arm nets. On top-38 one at the far end of input119's arm
+# took 118.1 ps on the arm's slow edge, on the worst enqueue input path.
+set arm_nets {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && ![[$inst getMaster] isBlock]} {
+    set net NULL
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} {
+        set net [$term getNet]
+      }
+    }
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend arm_nets $net
+    }
+  }
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5
+foreach net $arm_nets {
+  $net setDoNotTouch 0
+}
 
 # Old cells stay put while the new and resized ones are legalised.
 set locked {}
