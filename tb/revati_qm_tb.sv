@@ -658,6 +658,8 @@ module revati_qm_tb;
   endtask
 
   int ahb_last_waits;
+  int okay_waits_most;
+  int okay_waits_most_relaxed;
   bit ahb_start_now;
 
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
@@ -750,6 +752,8 @@ module revati_qm_tb;
 
     // wait states: 16 normally, 40 for the first transfer after a reset
     if (!aborted && !error) begin
+      if (ahb_relaxed && waited > okay_waits_most_relaxed) okay_waits_most_relaxed = waited;
+      if (!ahb_relaxed && waited > okay_waits_most) okay_waits_most = waited;
       if (waited > (ahb_relaxed ? 40 : 16)) fail($sformatf("AHB transfer at %03h took %0d wait states", address, waited));
       if (started > last_reset_change_fab + 20) ahb_relaxed = 0;
     end
@@ -883,7 +887,7 @@ module revati_qm_tb;
     core_rst_n = 1'b1;
   endtask
 
-  // register transfers are served normally from 8 fab_clk cycles after the core reset
+  // register transfers are served normally from 12 fab_clk cycles after the core reset
   task automatic wait_after_core_reset();
     wait_ports_ready(400);
     wait_fab(10);
@@ -1260,6 +1264,57 @@ module revati_qm_tb;
     end
   endtask
 
+  // A write of QLIMIT2 or ECC_INJECT right behind a read of QLIMIT1, after lead idle fabric
+  // cycles. The fabric reset falls 100 ps after the write's address phase and holds for four
+  // edges, and the manager in reset drives reset_data on ahb_hwdata.
+  task automatic write_cut_by_fabric_reset(input logic [11:0] address, input logic [31:0] write_data,
+                                           input logic [31:0] reset_data, input int lead);
+    logic [31:0] unused;
+    reg_value(word_address(REG_QLIMIT, 1), unused);
+    if (lead > 0) begin
+      wait_fab(lead);
+      fab_drive_point();
+    end
+
+    // address phase
+    ahb_hsel = 1'b1;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    ahb_hwdata = rng.next();
+    fab_step();
+
+    // data phase, cut by the reset
+    #0.05;
+    ahb_hwdata = write_data;
+    #0.05;
+    fab_rst_n = 1'b0;
+    ahb_bus_idle();
+    ahb_hwdata = reset_data;
+    wait_fab(4);
+    #(fab_period_ns * 0.2);
+    fab_rst_n = 1'b1;
+  endtask
+
+  // Called at a drive point. The next fabric edge takes the transfer's address phase, and the
+  // core reset pin falls half a core period before it and holds for four core cycles.
+  task automatic transfer_at_core_reset(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                                        output bit error, output bit aborted);
+    logic [31:0] unused;
+    ahb_start_now = 1;
+    fork
+      ahb_transfer(write, address, 3'd2, write_data, -1, unused, error, aborted);
+      begin
+        #(fab_period_ns * 0.75 - core_period_ns * 0.5);
+        core_rst_n = 1'b0;
+        wait_cycles(4);
+        #(core_period_ns * 0.4);
+        core_rst_n = 1'b1;
+      end
+    join
+  endtask
+
   // R4 and R7: each reset alone, in mid-traffic and mid-transfer
   task automatic test_resets();
     logic [7:0] previous;
@@ -1355,7 +1410,7 @@ module revati_qm_tb;
       else if (!write && !error && value[7:0] != 8'(CAP) && value[7:0] != previous) begin
         fail($sformatf("read %0d fabric cycles into the core reset returned %08h", k / 2, value));
       end
-      wait_ports_ready(400);
+      wait_after_core_reset();
       reg_check(REG_ID, ID_VALUE, '1);
       reg_value(word_address(REG_QLIMIT, 9), value);
       if (write && error && value[7:0] != 8'(CAP)) fail($sformatf("write answered ERROR left QLIMIT9 at %08h", value));
@@ -1376,7 +1431,77 @@ module revati_qm_tb;
     reg_check(word_address(REG_QLIMIT, 7), CAP, 32'hff);
     wait_cycles(100);
 
+    // Both resets as at power-up, then a write of QLIMIT0 whose address phase meets a short core
+    // reset while the fabric side still waits after its own reset. The core-reset flag can come
+    // and go inside that wait, and the write must still end ERROR or be cleared by the reset.
+    stop_ingress(400);
+    for (int edge_count = 4; edge_count <= 16; edge_count++) begin
+      ahb_bus_idle();
+      fab_rst_n = 1'b0;
+      core_rst_n = 1'b0;
+      wait_fab(5);
+      #(core_period_ns * 0.3);
+      fab_rst_n = 1'b1;
+      #(core_period_ns * 0.3);
+      core_rst_n = 1'b1;
+      wait_fab(edge_count - 1);
+      fab_drive_point();
+      transfer_at_core_reset(1, word_address(REG_QLIMIT, 0), 32'd100, error, aborted);
+      if (aborted) fail("write at a core reset after both resets did not complete");
+      wait_after_core_reset();
+      reg_value(word_address(REG_QLIMIT, 0), value);
+      $display("write at a core reset, fabric edge %0d after both resets: %s after %0d wait states, QLIMIT0 %0d",
+               edge_count, error ? "ERROR" : "OKAY", ahb_last_waits, value[7:0]);
+      if (value[7:0] != 8'(CAP)) fail($sformatf("QLIMIT0 %0d after a write that met a core reset %0d fabric edges after both resets", value[7:0], edge_count));
+    end
+
+    // The same in the wait after a core-reset ERROR: a write that meets one short core reset,
+    // then a write of QLIMIT0 gap fabric cycles after its answer that meets a second one.
+    for (int gap = 0; gap < 8; gap++) begin
+      bit first_error;
+      fab_step();
+      fab_drive_point();
+      transfer_at_core_reset(1, word_address(REG_QLIMIT, 5), 32'h50, first_error, aborted);
+      if (gap > 0) begin
+        wait_fab(gap);
+        fab_drive_point();
+      end
+      transfer_at_core_reset(1, word_address(REG_QLIMIT, 0), 32'd100, error, aborted);
+      if (aborted) fail("write at a second core reset did not complete");
+      wait_after_core_reset();
+      reg_value(word_address(REG_QLIMIT, 0), value);
+      $display("write at a second core reset, %0d fabric cycles after %s: %s after %0d wait states, QLIMIT0 %0d",
+               gap, first_error ? "ERROR" : "OKAY", error ? "ERROR" : "OKAY", ahb_last_waits, value[7:0]);
+      if (value[7:0] != 8'(CAP)) fail($sformatf("QLIMIT0 %0d after a write that met a core reset %0d fabric cycles after an earlier answer", value[7:0], gap));
+    end
+    enq_rate = 100;
+    wait_cycles(100);
+
     for (int q = 0; q < 16; q++) reg_write(word_address(REG_QLIMIT, q), 32'h20 + q);
+
+    // A write cut by a fabric reset just after its address phase stores its value whole or not
+    // at all, whatever the manager drives in its reset. Ingress stops so that a wrongly armed
+    // injection stays visible.
+    stop_ingress(400);
+    for (int k = 0; k < 6; k++) begin
+      logic [31:0] reset_data;
+      reset_data = k % 2 == 0 ? 32'h55 : 32'h0;
+      write_cut_by_fabric_reset(word_address(REG_QLIMIT, 2), 32'd102, reset_data, k / 2);
+      reg_value(word_address(REG_QLIMIT, 2), value);
+      $display("write of QLIMIT2 cut by a fabric reset, lead %0d, manager data %02h: QLIMIT2 %0d", k / 2, reset_data[7:0], value[7:0]);
+      if (value[7:0] != 8'h22 && value[7:0] != 8'd102) fail($sformatf("QLIMIT2 %0d after a write of 102 cut by a fabric reset", value[7:0]));
+      reg_write(word_address(REG_QLIMIT, 2), 32'h22);
+    end
+    for (int lead = 0; lead < 3; lead++) begin
+      logic [31:0] previous_inject;
+      reg_value(REG_ECC_INJECT, previous_inject);
+      write_cut_by_fabric_reset(REG_ECC_INJECT, 32'h03, 32'h55, lead);
+      reg_value(REG_ECC_INJECT, value);
+      $display("write of ECC_INJECT cut by a fabric reset, lead %0d, manager data 55: ECC_INJECT %03h", lead, value & 32'h133);
+      if (value[8]) fail("injection armed by a write of ECC_INJECT cut by a fabric reset");
+      if ((value & 32'h33) != (previous_inject & 32'h33) && (value & 32'h33) != 32'h03) fail($sformatf("ECC_INJECT %03h after a write of 003 cut by a fabric reset", value & 32'h133));
+    end
+    enq_rate = 100;
 
     // fabric reset during a write
     fork
@@ -2382,6 +2507,8 @@ module revati_qm_tb;
     last_reset_change_fab = 0;
     ahb_relaxed = 1;
     ahb_last_waits = 0;
+    okay_waits_most = 0;
+    okay_waits_most_relaxed = 0;
     ahb_start_now = 0;
     reset_error_waits = 0;
     probe_queue = -1;
@@ -2405,6 +2532,8 @@ module revati_qm_tb;
     run_test(test_name);
 
     $display("FIGURE deq_latency_cycles %0d", max_latency);
+    $display("AHB wait states before OKAY: at most %0d, at most %0d near a reset or after an ERROR",
+             okay_waits_most, okay_waits_most_relaxed);
     $display("entries taken %0d, returned %0d, with exact visibility %0d, requests %0d, errors %0d",
              enq_entries_seen, deq_entries_seen, sure_entries_seen, deq_requests_seen, errors);
     if (errors == 0 && deq_requests_seen > 0) $display("BENCH PASS");
