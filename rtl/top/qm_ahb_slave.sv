@@ -1,8 +1,8 @@
 // AHB-Lite slave and the fabric side of the register bridge. Every transfer is held with
 // hreadyout low while it is passed to the core domain by a four-phase req/ack handshake through
-// two-flop synchronizers. After a fabric reset, and after a transfer ended by a core reset, the
-// side waits WAIT_CYCLES with req low and then for ack low, so a handshake left over from before
-// can never be taken for a new one.
+// two-flop synchronizers, with req raised SETTLE_CYCLES after the write data is taken. After a
+// fabric reset, and after a transfer ended by a core reset, the side waits WAIT_CYCLES with req
+// low and then for ack low, so a handshake left over from before can never be taken for a new one.
 module qm_ahb_slave (
   input  logic          fab_clk,
   input  logic          rst_n,
@@ -34,12 +34,14 @@ module qm_ahb_slave (
 );
 
   localparam logic [4:0] WAIT_CYCLES = 5'd16;
+  localparam logic [4:0] SETTLE_CYCLES = 5'd2;
   localparam logic [2:0] SIZE_WORD = 3'b010;
 
   typedef enum logic [2:0] {
     WAIT,
     WAIT_ACK,
     IDLE,
+    SETTLE,
     REQUEST,
     ACK_LOW
   } fabric_state_t;
@@ -74,6 +76,9 @@ module qm_ahb_slave (
   logic        held_word;
   logic        finishing;
   logic        waiting;
+  logic        reset_seen;
+  logic        reset_seen_next;
+  logic        core_reset_hit;
 
   assign capture = ahb_hsel & ahb_htrans[1] & ahb_hready;
   assign finishing = held & ahb_hreadyout;
@@ -93,9 +98,16 @@ module qm_ahb_slave (
     end
   end
 
+  // The stretched core-reset flag can rise and fall while a transfer sits in WAIT, WAIT_ACK or
+  // ACK_LOW, and the core side would then serve it after its reset. The flag is therefore
+  // remembered for the held transfer until it ends, and such a transfer always gets ERROR.
+  assign reset_seen_next = held_next & ((reset_seen & ~finishing) | core_reset_sync);
+  assign core_reset_hit = core_reset_sync | reset_seen;
+
   always_ff @(posedge fab_clk) begin
     captured_q <= capture;
     held <= held_next;
+    reset_seen <= reset_seen_next;
   end
 
   always_ff @(posedge fab_clk) begin
@@ -115,11 +127,14 @@ module qm_ahb_slave (
     answer_error = 1'b0;
     case (state)
       IDLE: begin
-        answer_error = waiting & (~held_word | core_reset_sync);
+        answer_error = waiting & (~held_word | core_reset_hit);
+      end
+      SETTLE: begin
+        answer_error = core_reset_hit;
       end
       REQUEST: begin
-        answer_error = core_reset_sync;
-        answer_okay = ~core_reset_sync & ack_sync;
+        answer_error = core_reset_hit;
+        answer_okay = ~core_reset_hit & ack_sync;
       end
       default: begin
       end
@@ -147,17 +162,33 @@ module qm_ahb_slave (
         end
 
         IDLE: begin
-          if (waiting && held_word && core_reset_sync) begin
+          if (waiting && held_word && core_reset_hit) begin
             state <= WAIT;
             timer <= WAIT_CYCLES - 5'd1;
           end else if (waiting && held_word) begin
+            state <= SETTLE;
+            timer <= SETTLE_CYCLES - 5'd1;
+          end
+        end
+
+        // The manager shares fab_rst_n and may stop driving ahb_hwdata as soon as the pin falls,
+        // but the synchronized reset acts here only two edges after the pin is sampled low. Req
+        // therefore rises two edges after the write data was taken, so that a pin already low at
+        // that sample resets the state before the core side can see the request.
+        SETTLE: begin
+          if (core_reset_hit) begin
+            state <= WAIT;
+            timer <= WAIT_CYCLES - 5'd1;
+          end else if (timer == '0) begin
             state <= REQUEST;
             bridge_req <= 1'b1;
+          end else begin
+            timer <= timer - 5'd1;
           end
         end
 
         REQUEST: begin
-          if (core_reset_sync) begin
+          if (core_reset_hit) begin
             state <= WAIT;
             timer <= WAIT_CYCLES - 5'd1;
             bridge_req <= 1'b0;
@@ -181,10 +212,11 @@ module qm_ahb_slave (
     end
   end
 
-  // The holding registers load only as req rises. A core access cut off by a fabric reset may
-  // still be running, and it must finish with its own address and data.
+  // The holding registers load only on the way from IDLE to SETTLE, never in the wait after a
+  // reset. A core access cut off by a fabric reset may still be running then, and it must
+  // finish with its own address and data.
   always_ff @(posedge fab_clk) begin
-    if (state == IDLE && waiting && held_word && !core_reset_sync) begin
+    if (state == IDLE && waiting && held_word && !core_reset_hit) begin
       bridge_write <= held_write;
       bridge_addr <= held_addr;
       bridge_wdata <= ahb_hwdata[7:0];
