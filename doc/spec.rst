@@ -419,10 +419,12 @@ Register port and bridge
 The AHB-Lite subordinate runs on ``fab_clk`` and passes each transfer to the core domain by a
 four-phase request and acknowledge through ``qm_sync2`` synchronizers in both directions.
 Address, write data and read data sit in registers without reset, and the handshake holds them
-still while the other side samples them. The fabric side loads the address and write data when
-it raises the request, not in the AHB address phase, because after a fabric reset the core side
-can still be reading the registers for a request that the reset cut off. The core side performs the access in the register file
-and holds the read data before it raises the acknowledge.
+still while the other side samples them. The fabric side loads the address and write data as it
+leaves its idle state for a transfer, not in the AHB address phase, because after a fabric reset
+the core side can still be reading the registers for a request that the reset cut off. It raises
+the request two ``fab_clk`` edges after the load, so that a fabric reset whose pin was already
+low when the write data was sampled clears the state before the request can rise. The core side performs the
+access in the register file and holds the read data before it raises the acknowledge.
 
 A reset of one side must not let the handshake slip a phase, so each side leaves reset in a
 waiting state. The core side serves no request until it has seen request low. After a fabric
@@ -453,11 +455,12 @@ request it saw before the reset:
 The core-reset state is passed to the fabric side through a synchronizer. After the
 synchronized core reset ends it stays high for 10 more core cycles, which covers two fabric
 cycles and the two core cycles of the request synchronizer (7 ns). The fabric side therefore
-sees even the shortest legal core reset, and every request raised before it saw the flag is
+sees even the shortest legal core reset: a flag seen at any time while a transfer is held is kept
+until that transfer ends, and the transfer then ends with ERROR. Every request raised before it saw the flag is
 still seen by the core side, which leaves its waiting state only once its flag is low and the
 request is low. The Models section below shows the failure that this rule prevents.
 While the fabric side sees the core in reset it answers every transfer with ERROR, and the
-outstanding one too. It answers only from its idle state, so a transfer that comes during the
+outstanding one too. It answers only from its idle state and its settle wait, so a transfer that comes during the
 16-cycle wait after an earlier ERROR, or after a fabric reset, sits out the rest of the wait
 first. That is where the wait states before a core-reset ERROR come from.
 
@@ -957,8 +960,9 @@ design.
   and left its waiting state. The flag is therefore held for 10 core cycles after the
   synchronized core reset ends (at least 7 are needed), and the core side leaves its waiting
   state only when its flag is low and the request is low.
-* The bridge's holding registers (address, write flag, write data) load only in the cycle in
-  which the fabric side raises the request, never in the AHB address phase. Otherwise a write
+* The bridge's holding registers (address, write flag, write data) load only when the fabric
+  side leaves its idle state for a request, two edges before the request rises, never in the AHB
+  address phase. Otherwise a write
   captured in the address phase during a fabric reset (C3) reached a core side that still saw the
   request of a write cut off by that reset, and was then served a second time for its own
   request.
@@ -990,7 +994,9 @@ testbench for the whole block. Neither model has SEC-DED, MBIST, the register fi
 decode. The 16-slot ring, the four-entry rows and the 32 queues are scaled down as above, which
 keeps every collision of the full design but not its timing margins. The response path, the
 lanes and the limits are checked by the testbench, whose reference follows the interface
-specification.
+specification. The message model's bridge has the settle wait and the kept core-reset flag, but
+it lets the fabric reset pin rise after two edges instead of the four that the interface
+specification requires, which only adds behaviour.
 
 
 Verification

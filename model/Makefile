@@ -27,6 +27,9 @@ messages:
 	$(MESSAGES) --name messages_bridge_stretch --expect fail --error "after its answer" $(BRIDGE) STRETCH_MODE=1
 	$(MESSAGES) --name messages_bridge_load_early --expect fail --error "served twice" $(BRIDGE) LOAD_IN_ADDRESS_PHASE=true
 	$(MESSAGES) --name messages_bridge_5_3 --expect fail --error "another transfer" $(BRIDGE) CAPTURE_IN_RESET=false
+	$(MESSAGES) --name messages_bridge_no_settle --expect fail --error "no longer drove" $(BRIDGE) SETTLE_CYCLES=0
+	$(MESSAGES) --name messages_bridge_short_settle --expect fail --error "no longer drove" $(BRIDGE) SETTLE_CYCLES=1
+	$(MESSAGES) --name messages_bridge_no_reset_seen --expect fail --error "hold saw the core-reset flag" $(BRIDGE) KEEP_RESET_SEEN=false
 
 pipeline:
 	$(PIPELINE) --name pipeline_one --expect pass

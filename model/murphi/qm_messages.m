@@ -32,6 +32,14 @@ const
   -- still active, false answers it with the reset value of hreadyout
   CAPTURE_IN_RESET: true;
 
+  -- fabric edges from the holding-register load to the request, 0 raises
+  -- the request with the load
+  SETTLE_CYCLES: 2;
+
+  -- true keeps the core-reset flag seen during a transfer's hold until the
+  -- transfer ends, false decides on the synchronized flag alone
+  KEEP_RESET_SEEN: true;
+
 -- bank sizes
 const
   NUM_QUEUES: 2;
@@ -89,8 +97,8 @@ type
 
   id_t: scalarset(NUM_IDS);
   kind_t: enum { K_READ, K_WRITE };
-  reset_t: enum { RS_NONE, RS_PIN_NEW, RS_PIN, RS_SYNC2, RS_SYNC1 };
-  fab_state_t: enum { F_RESET, F_WAIT, F_WAITACK, F_IDLE, F_REQ, F_ACKLOW };
+  reset_t: enum { RS_NONE, RS_PIN_NEW, RS_FLOP1, RS_PIN, RS_SYNC2, RS_SYNC1 };
+  fab_state_t: enum { F_RESET, F_WAIT, F_WAITACK, F_IDLE, F_SETTLE, F_REQ, F_ACKLOW };
   core_state_t: enum { C_WAITREQ, C_IDLE, C_ACCESS, C_ACK };
   timer_t: 0..WAIT_CYCLES;
   access_t: 0..ACCESS_MAX;
@@ -135,9 +143,11 @@ var
   crst_s1: boolean;
   crst_s2: boolean;
   held: boolean;
+  reset_seen: boolean;
   addr_reg: transfer_t;
 
-  -- manager
+  -- manager, and the slave's copy of its address phase, which outlives a
+  -- transfer that the manager drops in reset until the slave's own reset acts
   manager_busy: boolean;
   manager_xfer: transfer_t;
   status: array [id_t] of status_t;
@@ -310,26 +320,42 @@ begin
   return a = b;
 end;
 
+-- A manager in reset no longer takes the answer, so only the hold ends.
 procedure fabric_answer(okay: boolean);
 begin
-  if okay then
-    if manager_xfer.kind = K_READ then
-      if !same_id(rdata_id, manager_xfer.id) then
-        error "read answered with the data of another transfer";
+  if manager_busy then
+    if okay then
+      if reset_seen then
+        error "transfer answered OKAY after its hold saw the core-reset flag";
       endif;
-    else
-      if !same_id(done_id, manager_xfer.id) then
-        error "write answered OKAY but not performed";
+      if manager_xfer.kind = K_READ then
+        if !same_id(rdata_id, manager_xfer.id) then
+          error "read answered with the data of another transfer";
+        endif;
+      else
+        if !same_id(done_id, manager_xfer.id) then
+          error "write answered OKAY but not performed";
+        endif;
+      endif;
+      if !started[manager_xfer.id] then
+        error "transfer answered OKAY without a core access";
       endif;
     endif;
-    if !started[manager_xfer.id] then
-      error "transfer answered OKAY without a core access";
-    endif;
+    status[manager_xfer.id] := ST_ANSWERED;
+    manager_busy := false;
   endif;
-  status[manager_xfer.id] := ST_ANSWERED;
-  manager_busy := false;
   undefine manager_xfer;
   held := false;
+  reset_seen := false;
+end;
+
+procedure raise_request();
+begin
+  if addr_reg.kind = K_WRITE & isundefined(addr_reg.data) then
+    error "request raised for write data the manager no longer drove";
+  endif;
+  req := true;
+  fab_state := F_REQ;
 end;
 
 function quiet_bridge(): boolean;
@@ -388,6 +414,7 @@ begin
   crst_s1 := false;
   crst_s2 := false;
   held := false;
+  reset_seen := false;
   undefine addr_reg;
   manager_busy := false;
   undefine manager_xfer;
@@ -607,14 +634,21 @@ rule "fabric reset pin asserted"
 begin
   fab_reset := RS_PIN_NEW;
 
-  -- the manager is reset with the slave and drops its transfer
+  -- The manager is reset by the pin itself, so it drops its transfer and
+  -- stops driving the write data two edges before the slave's reset acts.
   if manager_busy then
     status[manager_xfer.id] := ST_ABANDONED;
     manager_busy := false;
-    undefine manager_xfer;
+    undefine manager_xfer.data;
   endif;
-  held := false;
-  forget_old_ids();
+
+  -- Only two normal edges remain, so a longer wait is cut to the part that
+  -- can still elapse.
+  if fab_state = F_WAIT then
+    if timer > 3 then
+      timer := 3;
+    endif;
+  endif;
 end;
 
 rule "fabric reset pin released"
@@ -624,6 +658,8 @@ begin
   fab_reset := RS_SYNC2;
 end;
 
+-- On the core side RS_PIN_NEW stands for the synchronized reset, which acts
+-- on the next core edge. Nothing else sees the core pin before it does.
 rule "core reset pin asserted"
   CHECK_BRIDGE & core_reset = RS_NONE
 ==>
@@ -643,7 +679,7 @@ end;
 ruleset i: id_t; k: kind_t; d: 0..1 do
     rule "address phase"
       CHECK_BRIDGE & !manager_busy & !referenced(i)
-      & fab_reset != RS_PIN_NEW & fab_reset != RS_PIN
+      & fab_reset != RS_PIN_NEW & fab_reset != RS_FLOP1 & fab_reset != RS_PIN
       & (k = K_WRITE | d = 0)
     ==>
     begin
@@ -671,11 +707,17 @@ endruleset;
 
 -- bridge: fabric clock edge
 
+-- The reset stages follow the synchronizer: RS_PIN_NEW has the pin low and
+-- both flops high, RS_FLOP1 the first flop low, RS_PIN both low. The slave
+-- runs normally on the edges that sample the pin in the first two, and its
+-- synchronous reset acts from the edge after RS_PIN is reached until the
+-- second flop rises again in RS_SYNC1.
 rule "fabric clock"
   CHECK_BRIDGE & core_ticks >= 2
 ==>
 var next_ack_s1: boolean;
     next_crst_s1: boolean;
+    reset_hit: boolean;
 begin
   core_ticks := 0;
   next_ack_s1 := ack;
@@ -684,7 +726,26 @@ begin
     flag_seen := flag_seen + 1;
   endif;
 
-  if fab_reset != RS_NONE then
+  -- The flag is kept for the check even when the slave does not use it.
+  if held & crst_s2 then
+    reset_seen := true;
+  endif;
+  reset_hit := crst_s2 | (KEEP_RESET_SEEN & reset_seen);
+
+  if fab_reset = RS_PIN | fab_reset = RS_SYNC2 | fab_reset = RS_SYNC1 then
+    -- The holding registers have no reset and still load on the first
+    -- reset edge, without a request.
+    if fab_state = F_IDLE & held & !reset_hit then
+      addr_reg := manager_xfer;
+    endif;
+
+    -- A transfer captured after the pin rose stays held.
+    if held & !manager_busy then
+      held := false;
+      reset_seen := false;
+      undefine manager_xfer;
+    endif;
+
     fab_state := F_RESET;
     req := false;
     ack_s1 := false;
@@ -693,7 +754,6 @@ begin
     crst_s2 := false;
     undefine timer;
     switch fab_reset
-      case RS_PIN_NEW: fab_reset := RS_PIN;
       case RS_SYNC2: fab_reset := RS_SYNC1;
       case RS_SYNC1:
         fab_reset := RS_NONE;
@@ -723,22 +783,38 @@ begin
           error "acknowledge high with no request";
         endif;
         if held then
-          if crst_s2 then
+          if reset_hit then
             fabric_answer(false);
             fab_state := F_WAIT;
             timer := WAIT_CYCLES;
           else
-            -- The holding registers load with the request, never in the
-            -- address phase, because the core side can still be serving a
-            -- request that a fabric reset cut off.
+            -- The holding registers load here, never in the address
+            -- phase, because the core side can still be serving a request
+            -- that a fabric reset cut off.
             addr_reg := manager_xfer;
-            req := true;
-            fab_state := F_REQ;
+            if SETTLE_CYCLES = 0 then
+              raise_request();
+            else
+              fab_state := F_SETTLE;
+              timer := SETTLE_CYCLES - 1;
+            endif;
           endif;
         endif;
 
+      case F_SETTLE:
+        if reset_hit then
+          fabric_answer(false);
+          fab_state := F_WAIT;
+          timer := WAIT_CYCLES;
+        elsif timer = 0 then
+          undefine timer;
+          raise_request();
+        else
+          timer := timer - 1;
+        endif;
+
       case F_REQ:
-        if crst_s2 then
+        if reset_hit then
           fabric_answer(false);
           req := false;
           if RESET_WAIT = 1 then
@@ -766,6 +842,19 @@ begin
     ack_s1 := next_ack_s1;
     crst_s2 := crst_s1;
     crst_s1 := next_crst_s1;
+
+    -- The next edge resets the slave, which no other side sees before it
+    -- except through req, the hold, the core-reset sample and a load still
+    -- due in IDLE, so the rest is cleared early to keep the state small.
+    switch fab_reset
+      case RS_PIN_NEW: fab_reset := RS_FLOP1;
+      case RS_FLOP1:
+        fab_reset := RS_PIN;
+        undefine timer;
+        ack_s1 := false;
+        ack_s2 := false;
+        crst_s1 := false;
+    endswitch;
   endif;
   forget_old_ids();
 end;
@@ -827,6 +916,9 @@ ruleset finish: boolean do
               error "request with no transfer behind it";
             endif;
             serving := addr_reg;
+            if held & reset_seen & same_id(manager_xfer.id, serving.id) then
+              error "request served after its hold saw the core-reset flag";
+            endif;
             if started[serving.id] then
               error "request served twice";
             endif;

@@ -29,14 +29,24 @@ The bridge part holds the AHB-Lite slave, the four-phase request and acknowledge
 two-flop synchronizers, the core-reset flag, the core side and one register. Between two fabric
 edges the core domain has two or three edges. A core access takes one to eight core cycles, and
 `WAIT_CYCLES` is 16. Either reset pin can be asserted at any time, and a fabric reset also resets
-the manager, which drops its transfer.
+the manager, which drops its transfer and stops driving the write data at once. The fabric reset
+follows the pin through both synchronizer flops, so the slave keeps running for the two edges that
+sample the pin low and resets from the next. The fabric side holds a loaded transfer for
+`SETTLE_CYCLES` (2) edges before it raises the request, and it keeps a core-reset flag seen during
+a transfer's hold until the transfer ends. The fabric pin may rise after two edges instead of the
+four that the Resets section of the interface specification requires, which only adds behaviour.
 
 Both parts check that every page has exactly one holder (the bitmap, a free or grant in flight, or
 one slot of one queue), that credits account for every write, that every read returns the entry it
 expects, that no transfer is answered with another one's data, served twice or served after its
 answer, and that an unexpected message (a grant for a valid next page, a write into a full write
-queue, an acknowledge with no request) is an error. A liveness property requires that every state
-can drain to idle, which is our deadlock check.
+queue, an acknowledge with no request) is an error. The bridge part also checks that a request
+never rises for write data that the manager had stopped driving, and that a transfer whose hold saw
+the core-reset flag is never served and never answered OKAY. A liveness property requires that
+every state can drain to idle, which is our deadlock check. The check on the kept flag defines
+"seen" as the synchronized flag being high at a fabric edge during the hold, the same signal that
+the slave itself keeps, so it checks the slave against that definition and not against the core
+reset pin's own window.
 
 ## Pipeline model
 
@@ -65,28 +75,31 @@ core reset or MBIST.
 Post-fix runs must report no error, and runs with a fix removed must fail. A failing run stops at
 the first error that either thread finds, so its state count varies from run to run. The liveness
 proof takes most of the time of a passing run (about three quarters for `pipeline_two`). The whole
-set took 9.5 minutes with two threads.
+set ran its verifiers for 8.2 minutes with two threads, not counting the builds.
 
 | Run | Fix removed | Verdict | States | Time |
 |---|---|---|---|---|
-| messages_bank | none | no error | 765,224 | 137 s |
-| messages_bank_r2_drop | held request (request dropped) | deadlock | 82,872 | 5 s |
-| messages_bank_r2_in_use | held request (in-use page granted) | page with two holders | 2,059 | 0.1 s |
-| messages_bank_oldest_wins | youngest match wins | read returned another entry | 3,881 | 0.2 s |
-| messages_bridge | none | no error | 563,532 | 75 s |
-| messages_bridge_r4_no_wait | waiting states after reset | request served after its answer | 973 | 0.1 s |
-| messages_bridge_r4_short_reset | `WAIT_CYCLES` | request served after its answer | 7,063 | 0.3 s |
-| messages_bridge_stretch | core-reset flag hold | request served after its answer | 1,451 | 0.1 s |
-| messages_bridge_load_early | holding registers loaded with the request | request served twice | 95,174 | 6 s |
-| messages_bridge_5_3 | address capture in fabric reset | read answered with another transfer's data | 129 | 0.0 s |
-| pipeline_one | none | no error | 9,777 | 2 s |
-| pipeline_one_r3 | reload of the next head page | head crossed before its next page was valid | 62 | 0.0 s |
-| pipeline_one_r5 | tail page as row-mate | page-table read of an empty entry | 1,633 | 0.1 s |
-| pipeline_one_r2_drop | held request (request dropped) | deadlock | 6,025 | 0.3 s |
-| pipeline_one_r2_in_use | held request (in-use page granted) | page with two holders | 2,625 | 0.1 s |
-| pipeline_two | none | no error | 307,999 | 232 s |
-| pipeline_two_5_1 | pending bits (request queue of one entry a bank) | request queue overflow | 14,716 | 1.3 s |
-| pipeline_two_r2_drop | held request (request dropped) | deadlock | 10,324 | 1.3 s |
+| messages_bank | none | no error | 765,224 | 114 s |
+| messages_bank_r2_drop | held request (request dropped) | deadlock | 63,494 | 3 s |
+| messages_bank_r2_in_use | held request (in-use page granted) | page with two holders | 1,166 | 0.1 s |
+| messages_bank_oldest_wins | youngest match wins | read returned another entry | 2,169 | 0.1 s |
+| messages_bridge | none | no error | 1,399,068 | 149 s |
+| messages_bridge_r4_no_wait | waiting states after reset | request served after its answer | 9,352 | 0.3 s |
+| messages_bridge_r4_short_reset | `WAIT_CYCLES` | acknowledge high with no request | 66,765 | 2.5 s |
+| messages_bridge_stretch | core-reset flag hold | request served after its answer | 9,761 | 0.3 s |
+| messages_bridge_load_early | holding registers loaded with the request | request served twice | 185,121 | 11 s |
+| messages_bridge_5_3 | address capture in fabric reset | read answered with another transfer's data | 118 | 0.0 s |
+| messages_bridge_no_settle | settle delay (request raised with the load) | request raised for write data the manager no longer drove | 204 | 0.0 s |
+| messages_bridge_short_settle | one of the two settle edges | request raised for write data the manager no longer drove | 119 | 0.0 s |
+| messages_bridge_no_reset_seen | core-reset flag kept for the held transfer | request served after its hold saw the core-reset flag | 52,685 | 1.9 s |
+| pipeline_one | none | no error | 9,777 | 1.8 s |
+| pipeline_one_r3 | reload of the next head page | head crossed before its next page was valid | 385 | 0.0 s |
+| pipeline_one_r5 | tail page as row-mate | page-table read of an empty entry | 2,157 | 0.1 s |
+| pipeline_one_r2_drop | held request (request dropped) | deadlock | 5,293 | 0.3 s |
+| pipeline_one_r2_in_use | held request (in-use page granted) | page with two holders | 1,717 | 0.1 s |
+| pipeline_two | none | no error | 307,999 | 205 s |
+| pipeline_two_5_1 | pending bits (request queue of one entry a bank) | request queue overflow | 15,319 | 1.3 s |
+| pipeline_two_r2_drop | held request (request dropped) | deadlock | 7,759 | 0.8 s |
 
 ## Python model
 
