@@ -611,32 +611,11 @@ if {$step eq "clock"} {
 } elseif {$step eq "legalise"} {
   # no edits: the cells off the site grid are legalised and rerouted below
 } else {
-  # Clock buffer inputs over the slew limit take a larger driver. The clock step moves a leaf onto
-  # its registers, away from the buffer that feeds it, and on top-38 the sign-off read 387.1 ps at
-  # the input of such a leaf. This runs ahead of the repairs, so that they see the new arrivals.
-  set clock_resized 0
-  set clock_drivers {}
-  foreach pin [slew_violators 1] {
-    lassign [driver_of $pin] inst net
-    if {$inst ne "" && ![$inst isDoNotTouch]} {
-      dict set clock_drivers [$inst getName] [list $inst $net]
-    }
-  }
-  dict for {name driver} $clock_drivers {
-    lassign $driver inst net
-    set original [[$inst getMaster] getName]
-    set before [worst_slew $net]
-    foreach larger [larger_cells $inst] {
-      $inst swapMaster [[ord::get_db] findMaster $larger]
-      if {[worst_slew $net] <= $::env(CLOSE_SLEW_LIMIT)} {
-        break
-      }
-    }
-    puts $fh [format "clock slew: %s %s -> %s, %.1f -> %.1f ps" $name $original [[$inst getMaster] getName] \
-                $before [worst_slew $net]]
-    incr clock_resized
-  }
-  puts $fh "timing: clock drivers resized for slew $clock_resized"
+  # Clock buffer inputs over the slew limit are not resized here. Their slew comes from the wire:
+  # on top-40 the larger driver (clkbuf_2_3_0_core_clk_regs, BUFx12 to BUFx16f) was legalised
+  # again and its 300 um net rerouted with 8.4 kohm in place of 4.6, which put 50 ps more on that
+  # branch at FF and 90 ps at SS and failed hold at the page table's port-0 SRAM and setup from the
+  # page allocator. Such a net needs a buffer nearer its far loads, in the tree stage.
 
   # Setup by sizing only: a pin swap leaves its new pin without a node in the extracted network, so
   # the repair reads that pin without its wire
