@@ -312,6 +312,18 @@ if {$step eq "clock"} {
   }
   set split 0
   set moved 0
+  # A leaf that a delay chain ends in is the chain's small delay cell (top-41: clkbuf_balance_539,
+  # BUFx4, drove 11 registers over 79 um of wire at 74.5 ps of slew at TT against 60). A leaf or a
+  # split copy over the limit that is smaller than CLOSE_LEAF_CELL takes that cell.
+  set leaf_master [expr {[env_or CLOSE_LEAF_CELL ""] eq "" ? "" : [[ord::get_db] findMaster $::env(CLOSE_LEAF_CELL)]}]
+  proc leaf_size_up {inst leaf_master} {
+    set master [$inst getMaster]
+    if {$leaf_master eq "" || [$master getWidth] >= [$leaf_master getWidth]} {
+      return ""
+    }
+    $inst swapMaster $leaf_master
+    return ", [$master getName] -> [$leaf_master getName]"
+  }
   dict for {name far} $leaves {
     set leaf [$block findInst $name]
     set sinks 0
@@ -331,7 +343,7 @@ if {$step eq "clock"} {
     set y [expr {$sum_y / [llength $far]}]
     if {[llength $far] == $sinks} {
       $leaf setLocation $x $y
-      puts $fh "clock leaf $name: all $sinks registers over the limit, moved onto them"
+      puts $fh "clock leaf $name: all $sinks registers over the limit, moved onto them[leaf_size_up $leaf $leaf_master]"
       incr moved
       continue
     }
@@ -351,7 +363,7 @@ if {$step eq "clock"} {
     [output_iterm $sibling] connect $net
     $sibling setLocation $x $y
     $sibling setPlacementStatus PLACED
-    puts $fh "clock leaf $name: [llength $far] of $sinks registers moved to clkbuf_far_$index"
+    puts $fh "clock leaf $name: [llength $far] of $sinks registers moved to clkbuf_far_$index[leaf_size_up $sibling $leaf_master]"
     incr split
   }
 
