@@ -182,6 +182,105 @@ proc remove_latency_buffers {} {
   puts "tree builder's latency buffers removed: $removed"
 }
 
+# Branch buffers to their loads. The tree builder left the register tree's second-level buffers
+# at the spine's centre, and each drove leaves up to 228 um away on one net (run top-40:
+# clkbuf_2_3_0_core_clk_regs at (160.8, 122.0) with nine leaves between y = 185 and 233 um, 316 um
+# of wire, 4.6 kohm and 53 fF routed). Its far leaves saw 430 to 440 ps of slew at SS against the
+# library's 320, and the branch took 84 to 101 ps of wire delay at FF, which every reroute of the
+# net changed. A buffer that drives only clock buffers, and whose farthest load lies more than
+# CTS_BRANCH_REACH um away, moves to the standard cell nearest the centroid of its loads, if that
+# brings its farthest load nearer. Its input net then carries the first part of the distance with
+# one load, so the wire is split into two stages. Legalisation after the tree places it on a row.
+proc branch_to_loads {} {
+  global block
+  set reach [env_or CTS_BRANCH_REACH ""]
+  if {$reach eq ""} {
+    return
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$reach * $dbu}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_[0-9]+_} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
+    set points {}
+    set branch 1
+    foreach term [loads_of $net] {
+      set sink [$term getInst]
+      if {![string match BUF* [[$sink getMaster] getName]]} {
+        set branch 0
+        break
+      }
+      set box [$sink getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {!$branch || [llength $points] < 2} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set far_now 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+      lassign $point px py
+      set far_now [expr {max($far_now, abs($px - $x) + abs($py - $y))}]
+      set sum_x [expr {$sum_x + $px}]
+      set sum_y [expr {$sum_y + $py}]
+    }
+    if {$far_now <= $limit} {
+      continue
+    }
+    set cx [expr {$sum_x / [llength $points]}]
+    set cy [expr {$sum_y / [llength $points]}]
+    # the centroid can fall inside a bank or an SRAM, so the target is the nearest standard cell
+    set best ""
+    set best_distance 1e30
+    foreach other [$block getInsts] {
+      if {[[$other getMaster] isBlock] || $other eq $inst} {
+        continue
+      }
+      set obox [$other getBBox]
+      set ox [expr {([$obox xMin] + [$obox xMax]) / 2}]
+      set oy [expr {([$obox yMin] + [$obox yMax]) / 2}]
+      set distance [expr {abs($ox - $cx) + abs($oy - $cy)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $ox $oy]
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best tx ty
+    set far_new 0
+    foreach point $points {
+      lassign $point px py
+      set far_new [expr {max($far_new, abs($px - $tx) + abs($py - $ty))}]
+    }
+    if {$far_new >= $far_now} {
+      puts [format "branch buffer %s left, farthest load %.1f um, %.1f um from the centroid's cell" \
+              [$inst getName] [expr {double($far_now) / $dbu}] [expr {double($far_new) / $dbu}]]
+      continue
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {int($tx - [$master getWidth] / 2)}] [expr {int($ty - [$master getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    puts [format "branch buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f), farthest load %.1f -> %.1f um" \
+            [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+            [expr {double($tx) / $dbu}] [expr {double($ty) / $dbu}] \
+            [expr {double($far_now) / $dbu}] [expr {double($far_new) / $dbu}]]
+    incr moved
+  }
+  puts "branch buffers moved to their loads: $moved"
+}
+
 # Trunk: a buffer at the clock pin and one amid the four gates. Delay buffers
 # then go on whichever side is early at the slow corner, behind the centre
 # buffer or ahead of the register tree's own root buffer, until the bank
@@ -219,6 +318,7 @@ proc trunk_balance {} {
   if {[llength $register_loads]} {
     set register_root [add_buffer $trunk_master register_root $clock_root $register_loads $port_x $port_y]
   }
+  branch_to_loads
   if {[env_or CTS_BALANCE_PERCENTILE ""] ne ""} {
     remove_latency_buffers
     leaf_balance
