@@ -342,10 +342,42 @@ if {$step eq "clock"} {
     set x [expr {$sum_x / [llength $far]}]
     set y [expr {$sum_y / [llength $far]}]
     if {[llength $far] == $sinks} {
-      $leaf setLocation $x $y
-      puts $fh "clock leaf $name: all $sinks registers over the limit, moved onto them[leaf_size_up $leaf $leaf_master]"
+      # Registers in two groups more than CLOSE_LEAF_GAP um apart along the wider axis keep the
+      # leaf on the first group and get a copy for the second (top-42: clkbuf_balance_522, moved
+      # between two groups 30 um apart, left 91.9 ps at TT on tail_upd_queue[15]).
+      set places {}
+      foreach term $far {
+        lappend places [list $term {*}[[$term getInst] getLocation]]
+      }
+      set xs [lmap place $places {lindex $place 1}]
+      set ys [lmap place $places {lindex $place 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set places [lsort -integer -index $axis $places]
+      set gap 0
+      set cut 0
+      for {set i 1} {$i < [llength $places]} {incr i} {
+        set spacing [expr {[lindex $places $i $axis] - [lindex $places [expr {$i - 1}] $axis]}]
+        if {$spacing > $gap} {
+          set gap $spacing
+          set cut $i
+        }
+      }
+      if {[env_or CLOSE_LEAF_GAP ""] eq "" || $gap <= $::env(CLOSE_LEAF_GAP) * $dbu} {
+        $leaf setLocation $x $y
+        puts $fh "clock leaf $name: all $sinks registers over the limit, moved onto them[leaf_size_up $leaf $leaf_master]"
+        incr moved
+        continue
+      }
+      set near [lrange $places 0 [expr {$cut - 1}]]
+      set far [lmap place [lrange $places $cut end] {lindex $place 0}]
+      set near_x [expr {[tcl::mathop::+ {*}[lmap place $near {lindex $place 1}]] / [llength $near]}]
+      set near_y [expr {[tcl::mathop::+ {*}[lmap place $near {lindex $place 2}]] / [llength $near]}]
+      $leaf setLocation $near_x $near_y
+      puts $fh [format "clock leaf %s: registers in two groups %.1f um apart, on to the first of %d%s" \
+                  $name [expr {double($gap) / $dbu}] [llength $near] [leaf_size_up $leaf $leaf_master]]
       incr moved
-      continue
+      set x [expr {[tcl::mathop::+ {*}[lmap place [lrange $places $cut end] {lindex $place 1}]] / [llength $far]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap place [lrange $places $cut end] {lindex $place 2}]] / [llength $far]}]
     }
     # names stay unique over repeated clock steps
     set index $split
