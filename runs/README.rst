@@ -483,3 +483,91 @@ without fill.
      - 0
      - -
      - top-leaf-balance
+   * - bank-9
+     - qm_bank
+     - 17b0784 (RTL of 1687da3, constraints of 2184bd5; empty build folder)
+     - final, GDS, views; SIGNOFF PASS (again at eff302f)
+     - +5.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 4,213 um2
+     - top-bridge-repair
+   * - top-39
+     - revati_qm
+     - fad3a93 (limit repair only; probe in its own build folder)
+     - tree; global route stopped (GRT-0183 in repair_design)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-bridge-repair
+   * - top-40
+     - revati_qm
+     - 0ad74e9 (bridge and limit repairs; flow of df6d75b; bank-9)
+     - final, GDS; sign-off run (FAIL: stale bank record)
+     - -43.8
+     - -183.5
+     - -39.6 (FF)
+     - 0
+     - 0
+     - 6,068 um2
+     - top-bridge-repair
+   * - top-41
+     - revati_qm
+     - 0ad74e9 (top-40 to its ECO pass; closing stage of eff302f)
+     - final, GDS; SIGNOFF OPEN
+     - -13.1 (sign-off)
+     - -117.4
+     - +5.9 (FF)
+     - 0
+     - 0
+     - 6,068 um2
+     - top-bridge-repair
+   * - top-41b
+     - revati_qm
+     - 0ad74e9 (top-40 to its ECO pass; closing stage of 31a49b4)
+     - final, GDS; SIGNOFF OPEN
+     - -8.9 (sign-off)
+     - -61.7
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 6,069 um2
+     - top-bridge-repair
+   * - top-41c
+     - revati_qm
+     - 0ad74e9 (as top-41b, with a split of long data nets in the clock step, not kept)
+     - final
+     - -7.9
+     - -43.8
+     - -3.4 (SS)
+     - 0
+     - 0
+     - -
+     - top-bridge-repair
+   * - top-42
+     - revati_qm
+     - 0ad74e9 (top-40's placement; tree stage and flow of c06865c)
+     - final, GDS; SIGNOFF OPEN (first run FAIL on a stale pending row)
+     - -14.2 (sign-off)
+     - -127.7
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 6,028 um2
+     - top-bridge-repair
+   * - top-42b
+     - revati_qm
+     - 0ad74e9 (top-42 to its ECO pass; closing stage of 529a265)
+     - final, GDS; sign-off run
+     - -7.1 (sign-off)
+     - -32.3
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 6,029 um2
+     - top-bridge-repair
