@@ -264,7 +264,12 @@ The sign-off command on top-42b (``--record``, commit 529a265):
    SIGNOFF FAIL revati_qm (not signed off): 26 passed; failed: clocks; open: size, slack
 
 The clock slew at the registers now reads 42.5 ps at TT and the port register window 42.3 ps, so
-the clocks row was removed. Own checks on top-42b:
+the clocks row was removed, and the command run again on the same database at commit 333bdef gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN revati_qm (not signed off): 27 passed; open: size, slack; not applicable: frozen, antenna, rebuilt, faults, record
+ Own checks on top-42b:
 
 .. code-block:: text
 

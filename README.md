@@ -22,7 +22,7 @@ commit eff302f) and run top-42b (top RTL of 0bada07, flow of 529a265, bank-9 in 
 at commit 529a265), unless a row names another run. How each figure came about is in the run
 records (`runs/README.rst`), the last of them `runs/top-bridge-repair.rst`.
 
-On top-42b the sign-off command passes 26 checks, among them hold in every mode and corner, the
+On top-42b the sign-off command passes 27 checks, among them hold in every mode and corner, the
 port register window, the clock slew at the registers, slew and capacitance, equivalence,
 crossings, LVS, DRC, IR drop, the bench on RTL and netlist, coverage and mutants. Two are open:
 
@@ -30,8 +30,9 @@ crossings, LVS, DRC, IR drop, the bench on RTL and netlist, coverage and mutants
   all), from the dequeue request registers through the scheduler's room check into `good_q`
 - size: 32,964 top cells without buffers and ties against a bar of 25,500
 
-The first sign-off of top-42b ended SIGNOFF FAIL only because `signoff/pending` still held a row
-for the clock checks, which that run passes. VERDICT_RERUN
+Its verdict is SIGNOFF OPEN (run with `--record` at commit 333bdef on the same database). A first
+run at 529a265 had ended SIGNOFF FAIL only because `signoff/pending` still held a row for the clock
+checks, which the layout passes.
 
 RTL freeze was declared at commit 1687da3. The top's RTL has changed since, each time for a
 report named in the commit message. The bank's RTL has not changed.
@@ -74,7 +75,7 @@ core-reset flag is taken out.
 | Top LVS, equivalence, gate-level simulation, crossings, DRC | as specified | passed | top-42b sign-off, 529a265 |
 | Top mutants caught, all modules and control | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | top-42b sign-off, 529a265 |
 | Lines and branches covered, all runs | 90% | 99.7% (1,037 of 1,040), 98.8% (397 of 402) | top-42b sign-off, 529a265 |
-| Top sign-off run, all checks | SIGNOFF PASS | not passed: slack and size open | top-42b sign-off, 529a265 |
+| Top sign-off run, all checks | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; slack and size open | top-42b sign-off, 333bdef |
 | Flat timing across both levels, all four modes, setup at SS and hold at FF | 0 | setup -7.1 ps (the top's own paths), hold +5.4 ps (fails) | own check on top-42b with bank-9, 529a265 |
 | Bank port budgets against the top's own paths | every group within budget | 4 pins miss (fails) | own check on top-42b, 529a265 |
 | Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-42b with bank-9, 529a265 |
@@ -100,7 +101,9 @@ idle power (16.70%) and the bank's port budgets (4 pins). Two mutant survivors (
 assertion run catches both, but the sign-off command's bench cannot see inside the design, so its
 score still lists them. Survivors 8, 23, 30, 108 and 110 have no test of their own.
 
-CI_RERUN
+The last CI dry run (commit 333bdef, fresh clone, empty HOME, beside a top sign-off run on the
+same machine) ended 8 passed, 0 failed in 27 min. Alone on the machine it took about 21 minutes
+at earlier commits.
 
 ## Layout of the repository
 
