@@ -80,7 +80,7 @@ core-reset flag is taken out.
 | Bank port budgets against the top's own paths | every group within budget | 4 pins miss (fails) | own check on top-42b, 529a265 |
 | Top scan chains through both levels' final netlists | 11 chains shift | 11 of 11 pass | own check on top-42b with bank-9, 529a265 |
 | SLVT share of cells | 35% | 0.06% bank, 8.72% top | bank-8, 17b0784 (final); own check on top-42b, 529a265 |
-| Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.226, 11.88 um | top-40 floorplan, used by top-42b (unchanged since top-15) |
+| Die aspect, channel width | 1.2 +- 0.05, 12 um | 1.226, 11.88 um | top-40 floorplan, 0ad74e9, used by top-42b (unchanged since top-15) |
 | Bank cells at synthesis (plan about 24,000) | 36,000 (1.5 x 24,000) | 24,811 | bank-9 sign-off, eff302f |
 | Top cells at synthesis, without buffers and ties (plan about 17,000) | 25,500 (1.5 x 17,000) | 32,964 (fails) | top-42b sign-off, 529a265 |
 | Idle to full-load standard-cell power, banks | 15% | 0.31% | own check on top-42b, 529a265 |
