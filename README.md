@@ -18,7 +18,7 @@ bank of run bank-5 in `runs/bank-route.png`.
 
 The design is not signed off. The bank partition passes the sign-off command, and the top level
 does not. The figures below come from run bank-9 (bank RTL of 1687da3, flow of 17b0784, sign-off at
-commit eff302f) and run top-42b (top RTL of 0bada07, flow of 529a265, bank-9 in each copy, sign-off
+commit eff302f) and run top-42b (top RTL of 0ad74e9, flow of 529a265, bank-9 in each copy, sign-off
 at commit 529a265), unless a row names another run. How each figure came about is in the run
 records (`runs/README.rst`), the last of them `runs/top-bridge-repair.rst`.
 
