@@ -3,7 +3,8 @@
 # top-19: 6 drivers over the slew limit, 2 register clock pins over the clock slew limit at TT, and
 # setup and hold within 1 ps of zero). Here every decision reads extracted wires, and the work
 # comes in steps, each routed and extracted before the next reads it (CLOSE_STEPS): the clock
-# leaves and the slew limit first, since they move clock arrivals and delays, then timing.
+# leaves and the slew limit first, since they move clock arrivals and delays, then timing, and last
+# the threshold flavours alone.
 
 source flow/scripts/platform.tcl
 set out $::env(OUT)
@@ -652,6 +653,104 @@ if {$step eq "clock"} {
   }
 
   puts $fh "clock: leaves delayed $balanced_leaves by $balance_cells cells; leaves split $split, moved $moved; slew drivers resized $resized, arm buffers $arm_buffers; port registers a level up $lifted, to other leaves $rehung"
+} elseif {$step eq "vt"} {
+  # Setup by threshold flavour alone. The three flavours of a cell have the same outline and pins,
+  # so a swap keeps every wire and the extraction stays exact. On top-42b the timing step's reroute
+  # of 388 nets left 6 endpoints at -7.1 ps that its own sizing had met. Each round takes the worst
+  # endpoint under the margin and gives the slowest LVT or RVT gate on its data path the SLVT
+  # master. A swap that takes hold through the gate below the hold margin at either corner is undone.
+  # Clock buffers keep their flavour, because a faster branch moves every register under it.
+  proc hold_through {inst} {
+    set worst 1e6
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta_pin $term]
+      foreach corner {slow fast} {
+        foreach path [find_timing_paths -through $pin -path_delay min -corner $corner] {
+          set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+        }
+      }
+    }
+    return $worst
+  }
+  proc stage_delay {pin} {
+    set arrival [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {$fall > $arrival} {
+      set arrival $fall
+    }
+    return $arrival
+  }
+  set tried {}
+  set left {}
+  set swapped 0
+  set undone 0
+  for {set round 0} {$round < 400} {incr round} {
+    set worst ""
+    foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin \
+                        -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+      if {![dict exists $left [get_full_name [$path_end pin]]]} {
+        set worst $path_end
+        break
+      }
+    }
+    if {$worst eq ""} {
+      break
+    }
+    set endpoint [get_full_name [$worst pin]]
+    set slack [sta::time_sta_ui [$worst slack]]
+
+    # slowest gate on the path with an SLVT twin
+    set best ""
+    set best_delay -1
+    set pins [[$worst path] pins]
+    for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+      set output [lindex $pins $index]
+      set input [lindex $pins [expr {$index + 1}]]
+      if {[$output instance] ne [$input instance] || [$output is_top_level_port] || [sta::is_clock $output]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$output instance]]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || ![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> base]
+          || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $base] || [dict exists $tried [$inst getName]]} {
+        continue
+      }
+      set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      set delay [expr {[stage_delay $output] - [stage_delay $input]}]
+      if {$delay > $best_delay} {
+        set best $inst
+        set best_delay $delay
+        set best_twin $twin
+      }
+    }
+    if {$best eq ""} {
+      puts $fh [format "vt: %s left at %.1f ps, no gate left to swap" $endpoint $slack]
+      dict set left $endpoint 1
+      continue
+    }
+    dict set tried [$best getName] 1
+    set hold_before [hold_through $best]
+    set old_master [$best getMaster]
+    $best swapMaster $best_twin
+    set hold_after [hold_through $best]
+    if {$hold_after < $hold_margin && $hold_after < $hold_before} {
+      $best swapMaster $old_master
+      incr undone
+      puts $fh [format "vt: %s for %s (%.1f ps) undone, hold %.1f to %.1f ps" \
+                  [$best getName] $endpoint $slack $hold_before $hold_after]
+      continue
+    }
+    incr swapped
+    puts $fh [format "vt: %s %s -> %s for %s (%.1f ps), hold %.1f to %.1f ps" [$best getName] \
+                [$old_master getName] [$best_twin getName] $endpoint $slack $hold_before $hold_after]
+  }
+  puts $fh "vt: gates swapped $swapped, undone $undone, endpoints left [dict size $left]"
 } elseif {$step eq "legalise"} {
   # no edits: the cells off the site grid are legalised and rerouted below
 } else {
@@ -766,100 +865,103 @@ if {$step eq "clock"} {
   puts $fh "timing: clock buffers for skew $skewed"
 }
 
-# Old cells stay put while the new, moved and resized ones are legalised. A cell off the site grid
-# is legalised too: on top-38 the clock step moved four leaf buffers onto their registers and then
-# locked them there, since only the master was compared, and the final stage's placement check
-# failed on them (DPL-0006).
-set sites {}
-foreach row [$block getRows] {
-  dict set sites [[$row getBBox] yMin] [list [[$row getBBox] xMin] [$row getSpacing]]
-}
-proc on_site {inst} {
-  global sites
-  lassign [$inst getLocation] x y
-  if {![dict exists $sites $y]} {
-    return 0
+# A flavour swap moves no cell and changes no pin, so the vt step needs no legalisation or routing.
+if {$step ne "vt"} {
+  # Old cells stay put while the new, moved and resized ones are legalised. A cell off the site grid
+  # is legalised too: on top-38 the clock step moved four leaf buffers onto their registers and then
+  # locked them there, since only the master was compared, and the final stage's placement check
+  # failed on them (DPL-0006).
+  set sites {}
+  foreach row [$block getRows] {
+    dict set sites [[$row getBBox] yMin] [list [[$row getBBox] xMin] [$row getSpacing]]
   }
-  lassign [dict get $sites $y] x0 pitch
-  return [expr {($x - $x0) % $pitch == 0}]
-}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [dict get $before_cells $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-      && [on_site $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  proc on_site {inst} {
+    global sites
+    lassign [$inst getLocation] x y
+    if {![dict exists $sites $y]} {
+      return 0
+    }
+    lassign [dict get $sites $y] x0 pitch
+    return [expr {($x - $x0) % $pitch == 0}]
   }
-}
-set legalise_args {}
-if {[env_or PLACE_MAX_DISPLACEMENT ""] ne ""} {
-  lappend legalise_args -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
-}
-# On top-37 the timing step's legalisation found no site within that reach for one hold buffer
-# (DPL-0036), and the stage stopped. The island's fillers only keep the placer off the island, so a
-# failed legalisation takes them out and tries again, and then once more with three times the reach.
-if {[catch {detailed_placement {*}$legalise_args} message]} {
-  puts $fh "legalise: $message"
-  set removed 0
+  set locked {}
   foreach inst [$block getInsts] {
-    if {[string match port_island_fill_* [$inst getName]]} {
-      odb::dbInst_destroy $inst
-      incr removed
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $before_cells $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+        && [on_site $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  puts $fh "legalise: island fillers removed $removed, again"
+  set legalise_args {}
+  if {[env_or PLACE_MAX_DISPLACEMENT ""] ne ""} {
+    lappend legalise_args -max_displacement $::env(PLACE_MAX_DISPLACEMENT)
+  }
+  # On top-37 the timing step's legalisation found no site within that reach for one hold buffer
+  # (DPL-0036), and the stage stopped. The island's fillers only keep the placer off the island, so a
+  # failed legalisation takes them out and tries again, and then once more with three times the reach.
   if {[catch {detailed_placement {*}$legalise_args} message]} {
     puts $fh "legalise: $message"
-    set wide {}
-    foreach value [env_or PLACE_MAX_DISPLACEMENT {100 30}] {
-      lappend wide [expr {3 * $value}]
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[string match port_island_fill_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+        incr removed
+      }
     }
-    puts $fh "legalise: again with a reach of $wide"
-    detailed_placement -max_displacement $wide
+    puts $fh "legalise: island fillers removed $removed, again"
+    if {[catch {detailed_placement {*}$legalise_args} message]} {
+      puts $fh "legalise: $message"
+      set wide {}
+      foreach value [env_or PLACE_MAX_DISPLACEMENT {100 30}] {
+        lappend wide [expr {3 * $value}]
+      }
+      puts $fh "legalise: again with a reach of $wide"
+      detailed_placement -max_displacement $wide
+    }
   }
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
-    incr changed
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
+  set touched {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} {
+      incr changed
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
       }
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-puts $fh "$step: cells added, moved or resized: $changed, nets rerouted: [dict size $touched]"
+  puts $fh "$step: cells added, moved or resized: $changed, nets rerouted: [dict size $touched]"
 
-# Hold buffers at the channel mouths can leave the incremental route a little over capacity
-# (top-20's timing step stopped here with GRT-0116); the detailed router resolves that.
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/close_congestion_$step.rpt
-file delete -force $out/reports/close_drc_$step.rpt
-detailed_route -output_drc $out/reports/close_drc_$step.rpt -droute_end_iter $::env(ROUTE_END_ITER)
-global_connect
-set markers 0
-if {[file exists $out/reports/close_drc_$step.rpt]} {
-  set drc [open $out/reports/close_drc_$step.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
+  # Hold buffers at the channel mouths can leave the incremental route a little over capacity
+  # (top-20's timing step stopped here with GRT-0116); the detailed router resolves that.
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/close_congestion_$step.rpt
+  file delete -force $out/reports/close_drc_$step.rpt
+  detailed_route -output_drc $out/reports/close_drc_$step.rpt -droute_end_iter $::env(ROUTE_END_ITER)
+  global_connect
+  set markers 0
+  if {[file exists $out/reports/close_drc_$step.rpt]} {
+    set drc [open $out/reports/close_drc_$step.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+    close $drc
+  }
+  puts $fh "$step: router markers $markers"
 }
-puts $fh "$step: router markers $markers"
 write_db $out/$::env(CLOSE_OUT)
 
 # figures on a fresh extraction, which the next step reads
