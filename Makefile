@@ -4,7 +4,7 @@ NUM_CORES ?= 8
 FLOW := $(MAKE) --no-print-directory -f flow/flow.mk NUM_CORES=$(NUM_CORES)
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: all lint bench model bank top place ci signoff early clean
+.PHONY: all lint bench model bank top place ci signoff handoff early clean
 
 all: place
 
@@ -47,6 +47,11 @@ ci:
 # outside CI and takes about three hours on 8 threads.
 signoff:
 	NUM_CORES=$(NUM_CORES) bash tests/signoff.sh
+
+# Hand-off views of both levels in build/handoff, from their final databases
+handoff:
+	$(FLOW) LEVEL=qm_bank final gds abstract handoff
+	$(FLOW) LEVEL=revati_qm final gds handoff
 
 clean:
 	rm -rf build/qm_bank build/revati_qm $(SIGNOFF_OUT)

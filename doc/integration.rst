@@ -87,8 +87,9 @@ power, so the chip can route over it only above M9.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. Figures that rest on the fakeram models,
-which have a single typical timing view, are estimates at every corner.
+``make handoff`` builds every view of both levels from a clean checkout into ``build/handoff/``,
+one folder for each level with a checksum manifest. Figures that rest on the fakeram models, which
+have a single typical timing view, are estimates at every corner.
 
 .. list-table:: Views
    :header-rows: 1
@@ -107,8 +108,9 @@ which have a single typical timing view, are estimates at every corner.
    * - SPEF
      - Extracted parasitics of both levels for flat timing
    * - SDC
-     - One constraint set per mode (func, shift, capture, mbist), under
-       ``constraints/revati_qm/``
+     - One constraint set per mode (func, shift, capture, mbist), written as read on the final
+       database, so that each port delay names its reference register; the sources are under
+       ``constraints/``
    * - Port budgets
      - The bank's input and output delays, below
    * - Memory test map

@@ -25,7 +25,7 @@ export LEVEL FLOW_BUILD NUM_CORES PLATFORM_DIR OUT
 export $(filter SYNTH_% FLOOR_% PDN_% PLACE_% SCAN_% CTS_% ROUTE_% ECO_% CLOSE_% TOP_%,$(.VARIABLES))
 
 .PHONY: synth floorplan pdn gpl scan place cts grt route eco close final gds abstract floorplan-lef \
-        image check check-gpl clean-level FORCE
+        handoff image check check-gpl clean-level FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(OUT)/synth.odb
@@ -207,6 +207,25 @@ $(OUT)/views/$(LEVEL)_%.lib: $(OUT)/final.odb $(TIMING_SDC) $(SCRIPTS)/abstract.
 	VIEW_CORNER=$* $(OPENROAD) -log $(OUT)/logs/abstract_$*.log $(SCRIPTS)/abstract.tcl >/dev/null
 
 # size and pins only, for linking the level above
+# hand-off for integration: layout, abstract, timing views, netlist, parasitics and the constraints
+# of every mode, with their checksums
+HANDOFF_DIR   := $(FLOW_BUILD)/handoff/$(LEVEL)
+HANDOFF_MODES := $(basename $(notdir $(wildcard constraints/$(LEVEL)/*.sdc)))
+handoff: $(HANDOFF_DIR)/manifest.txt
+$(HANDOFF_DIR)/manifest.txt: $(OUT)/final.odb $(OUT)/final.gds $(SCRIPTS)/handoff.tcl \
+                             $(wildcard constraints/$(LEVEL)/*.sdc) constraints/common/$(LEVEL).tcl $(MACRO_LIBS)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(OUT)/final.gds $(HANDOFF_DIR)/$(LEVEL).gds
+	cp $(OUT)/final.v $(HANDOFF_DIR)/$(LEVEL).v
+	cp $(OUT)/final.spef $(HANDOFF_DIR)/$(LEVEL).spef
+	@set -e; for view in lef slow fast typical $(HANDOFF_MODES); do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=$$view \
+	    $(OPENROAD) -log $(OUT)/logs/handoff_$$view.log $(SCRIPTS)/handoff.tcl >/dev/null; \
+	done
+	cd $(HANDOFF_DIR) && sha256sum $(LEVEL).* $(LEVEL)_* >manifest.txt
+	@cat $(HANDOFF_DIR)/manifest.txt
+
 $(OUT)/$(LEVEL)_floorplan.lef: $(OUT)/floorplan.odb $(SCRIPTS)/abstract.tcl
 	VIEW_CORNER=floorplan $(OPENROAD) -log $(OUT)/logs/abstract_floorplan.log $(SCRIPTS)/abstract.tcl >/dev/null
 

@@ -38,6 +38,7 @@ flow="make --no-print-directory -f flow/flow.mk NUM_CORES=$cores"
 # both levels to GDS, the bank with its views
 step bank_flow $flow LEVEL=qm_bank final gds abstract
 step top_flow $flow LEVEL=revati_qm final gds
+step handoff make --no-print-directory NUM_CORES=$cores handoff
 
 # sign-off command, bank first
 step bank_signoff signed_off "$out/bank_signoff.log" signoff/qm_bank.toml -j "$cores" --out build/signoff/qm_bank

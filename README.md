@@ -130,12 +130,13 @@ missing) and gcc.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: sign-off lock, design, bench, coverage and mutants on the RTL, the RTL assertion run, the bank through global placement with its gates and floorplan check, the top's synthesis, and the early constraint checks of both levels. It takes about 17 to 21 minutes on 8 threads and ends with `N passed, N failed`. |
+| `make ci` | The test command, run by `.ci/run`: sign-off lock, design, bench, coverage and mutants on the RTL, the RTL assertion run, the bank through global placement with its gates and floorplan check, the top's synthesis, and the early constraint checks of both levels. The RTL checks run beside the physical ones, and the run ends with its wall time and `N passed, N failed`. |
 | `make bench` | The bench on the RTL through the sign-off command |
 | `make lint` | Verilator lint of the whole design |
 | `make model` | The Murphi models (expected passes and expected failures) and the reference model's self-test, outside CI |
 | `make bank`, `make top` | The physical flow through placement; `make -f flow/flow.mk LEVEL=qm_bank final gds abstract` takes the bank to GDS and views |
 | `make check-own`, `make check-scan` | The project's own four-state reset simulation and Vt-share check, and the scan shift simulation of the bank's final netlist |
+| `make handoff` | The hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF and an SDC for each mode) in `build/handoff/`, with a checksum manifest for each level |
 | `make signoff` | Both levels from RTL to GDS and views, the sign-off command at both levels and every own check (`tests/signoff.sh`), outside CI; about three hours on 8 threads |
 
 `build/` holds every result and is never committed.
