@@ -2224,6 +2224,54 @@ module revati_qm_tb;
     drain(3000);
   endtask
 
+  // Queues 4 and 5, the two lowest of the second group of four, become pending for one bank in
+  // the same set while the bank's pointer rests on a queue of the first group. The bank must
+  // serve both.
+  task automatic allocation_group_pair(input int bank);
+    int queues [3];
+    int slots [3];
+    longint target [2];
+    int waited;
+    core_reset_pulse(4);
+    wait_ports_ready(400);
+    wait_cycles(60);
+
+    // The first queue enters slot 1 and is served for slot 2 by this bank. Queues 4 and 5 stop one
+    // entry short of the slot whose following slot is in this bank.
+    queues = '{(bank + 2) % 4, 4, 5};
+    for (int i = 0; i < 3; i++) begin
+      slots[i] = ((bank - queues[i] - 1) % 4 + 4) % 4;
+      if (slots[i] == 0) slots[i] = 4;
+      for (int k = 0; k < 16 * slots[i] - (i == 0 ? 0 : 1); k++) push_item(k % 4, queues[i]);
+    end
+    stop_ingress(1000);
+    wait_cycles(60);
+    target = '{16 * slots[1] + 16, 16 * slots[2] + 16};
+
+    // One set crosses both. After 128 quiet cycles each queue must hold its next page, so bursts
+    // that cross again go ahead at once.
+    @(posedge core_clk);
+    #(core_period_ns * 0.3);
+    push_item(0, 4);
+    push_item(1, 5);
+    stop_ingress(100);
+    wait_cycles(130);
+    for (int i = 1; i < 3; i++) begin
+      for (int k = 0; k < 16; k++) push_item(k % 4, queues[i]);
+    end
+
+    waited = 0;
+    while (accepted_total[4] < target[0] || accepted_total[5] < target[1]) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("bursts for queues 4 and 5 held after both asked bank %0d for a page in one set", bank));
+        break;
+      end
+    end
+    drain(2000);
+  endtask
+
   // A set whose four queues cross a page goes ahead in the first cycle of the synchronized core
   // reset (lead 0) or in the cycle before it (lead 1). Either way the queues must start again from
   // their reset pages.
@@ -2266,6 +2314,7 @@ module revati_qm_tb;
     power_on_reset();
     allocation_after_reset();
     for (int bank = 0; bank < 4; bank++) allocation_round_robin(bank);
+    for (int bank = 0; bank < 4; bank++) allocation_group_pair(bank);
     for (int group = 0; group < 8; group++) begin
       reset_at_crossing(group, 0);
       reset_at_crossing(group, 1);
