@@ -51,6 +51,10 @@ for cell in result.each_cell():
         print(f"ERROR orphan cell {cell.name}")
         errors += 1
 
-result.write(gds)
+# Without the date stamps the same database always gives the same file, so a level above that
+# hashes this GDS is not rebuilt when only the stream step ran again.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(gds, save_options)
 print(f"wrote {gds}, top cell {design}, {errors} errors")
 sys.exit(1 if errors else 0)
