@@ -571,3 +571,14 @@ without fill.
      - 0
      - 6,029 um2
      - top-bridge-repair
+   * - top-43
+     - revati_qm
+     - 0ad74e9 (top-42 to its ECO pass; closing stage of 8efd31f with the flavour step)
+     - final, GDS, hand-off views; sign-off run
+     - +8.4 (sign-off)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 6,029 um2
+     - top-flavour-close
