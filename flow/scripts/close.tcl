@@ -215,6 +215,8 @@ puts $fh [format "$step before  setup slow %.1f fast %.1f  hold slow %.1f fast %
 
 source flow/scripts/grt_capacity.tcl
 global_route -start_incremental
+# nets that lose a pin without any cell on them changing, rerouted with the changed ones
+set rewired_nets {}
 
 if {$step eq "clock"} {
   # Leaf balance on the extracted routes (CLOSE_BALANCE_EARLY). The tree stage balances the leaves
@@ -653,6 +655,235 @@ if {$step eq "clock"} {
   }
 
   puts $fh "clock: leaves delayed $balanced_leaves by $balance_cells cells; leaves split $split, moved $moved; slew drivers resized $resized, arm buffers $arm_buffers; port registers a level up $lifted, to other leaves $rehung"
+} elseif {$step eq "budget"} {
+  # Bank pins against the budgets that the bank was closed to, counted from the bank registers'
+  # mean clock edge (the bank pin's clock arrival plus the bank's own mean latency). The top's
+  # timing with the bank's views can pass while a pin misses its budget: on top-43 the bank reset
+  # pins hung at the ends of the top registers' reset tree, eight buffers deep (693.5 ps against
+  # 550), two output paths began with RVT gates on slow bank edges (573.8 and 462.9 ps against 550
+  # and 450), and one write queue pop reached its register 2 ps too early for the hold budget.
+  set latency {}
+  set report [open $::env(CTS_BANK_REPORT)]
+  foreach {line corner mean} [regexp -all -inline -line {^core_clk\s+(\w+)\s+mean\s+([-0-9.]+) ps} [read $report]] {
+    dict set latency $corner $mean
+  }
+  close $report
+  lassign $::env(CLOSE_BUDGET_UNCERTAINTY) setup_uncertainty hold_uncertainty
+  set period [get_property [get_clocks core_clk] period]
+  proc budget_limit {rules port} {
+    foreach {pattern limit} $rules {
+      if {[string match $pattern $port]} {
+        return $limit
+      }
+    }
+    return ""
+  }
+
+  # latest or earliest arrival, or required time, of core_clk data at a pin (ps), at one corner
+  proc pin_time {pin side kind corner} {
+    set found ""
+    set vertex [lindex [$pin vertices] 0]
+    if {$vertex eq ""} {
+      return $found
+    }
+    foreach edge {rise fall} {
+      set paths [$vertex path_iterator $edge $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) [v^](?:min|max) (\S+) } [$path tag] -> path_corner clock]
+            || $clock ne "core_clk" || $path_corner ne $corner} {
+          continue
+        }
+        set time [expr {$kind eq "arrival" ? [$path arrival] : [$path required]}]
+        if {abs($time) > 1e-6} {
+          continue
+        }
+        set time [sta::time_sta_ui $time]
+        set later [expr {($side eq "max") == ($kind eq "arrival")}]
+        if {$found eq "" || ($later ? $time > $found : $time < $found)} {
+          set found $time
+        }
+      }
+      $paths finish
+    }
+    return $found
+  }
+
+  # A pin's figure against its budget: positive is the miss in ps.
+  proc budget_miss {pin check} {
+    global latency period setup_uncertainty hold_uncertainty
+    set bank [get_full_name [$pin instance]]
+    set corner [expr {$check in {input_max output_max} ? "slow" : "fast"}]
+    set clock_arrival [::clock_arrival::at_vertex [lindex [[get_pins $bank/core_clk] vertices] 0] rise 1]
+    set reference [expr {[sta::time_sta_ui [dict get $clock_arrival core_clk $corner]] + [dict get $latency $corner]}]
+    set port [get_property $pin lib_pin_name]
+    switch $check {
+      input_max {
+        set time [pin_time $pin max arrival slow]
+        set limit [budget_limit $::env(CLOSE_BUDGET_INPUT) $port]
+        return [expr {$time eq "" || $limit eq "" ? -1e6 : $time - $reference - $limit}]
+      }
+      output_max {
+        set time [pin_time $pin max required slow]
+        set limit [budget_limit $::env(CLOSE_BUDGET_OUTPUT) $port]
+        return [expr {$time eq "" || $limit eq "" ? -1e6 : $reference + $period - $setup_uncertainty - $time - $limit}]
+      }
+      output_min {
+        set time [pin_time $pin min required fast]
+        return [expr {$time eq "" ? -1e6 : $time - $reference - $hold_uncertainty - $::env(CLOSE_BUDGET_HOLD)}]
+      }
+    }
+  }
+
+  sta::find_requireds
+  set misses {}
+  foreach inst [get_cells *] {
+    if {[get_property $inst ref_name] ne $::env(CLOSE_BUDGET_BLOCK)} {
+      continue
+    }
+    foreach pin [get_pins [get_full_name $inst]/*] {
+      if {[get_property $pin lib_pin_name] eq "core_clk"} {
+        continue
+      }
+      set checks [expr {[get_property $pin direction] eq "input" ? {input_max} : {output_max output_min}}]
+      foreach check $checks {
+        set miss [budget_miss $pin $check]
+        if {$miss > 0} {
+          lappend misses [list $pin $check $miss]
+          puts $fh [format "budget: %s %s misses by %.1f ps" [get_full_name $pin] $check $miss]
+        }
+      }
+    }
+  }
+
+  # Late inputs: the pins leave their buffer tree and take a driver of their own at its root, the
+  # output of the first gate behind the tree's buffers and inverters, with the tree's polarity.
+  set roots {}
+  foreach miss $misses {
+    lassign $miss pin check
+    if {$check ne "input_max"} {
+      continue
+    }
+    set term [sta::sta_to_db_pin $pin]
+    set net [$term getNet]
+    set inverted 0
+    while 1 {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
+        break
+      }
+      if {$kind eq "INV"} {
+        set inverted [expr {!$inverted}]
+      }
+      set net [[input_iterm $driver] getNet]
+    }
+    dict lappend roots [list [$net getName] $inverted] $term
+  }
+  set index 0
+  dict for {key terms} $roots {
+    lassign $key root_name inverted
+    set root [$block findNet $root_name]
+    set master [[ord::get_db] findMaster [lindex $::env(CLOSE_BUDGET_DRIVER) $inverted]]
+    set location ""
+    foreach candidate [$root getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set location [[$candidate getInst] getLocation]
+      }
+    }
+    while {[$block findInst budget_$index] ne "NULL"} {
+      incr index
+    }
+    set driver [odb::dbInst_create $block $master budget_$index]
+    set net [odb::dbNet_create $block budget_net_$index]
+    foreach term $terms {
+      lappend rewired_nets [$term getNet]
+      $term disconnect
+      $term connect $net
+    }
+    [input_iterm $driver] connect $root
+    [output_iterm $driver] connect $net
+    $driver setLocation {*}$location
+    $driver setPlacementStatus PLACED
+    puts $fh "budget: [llength $terms] pins from $root_name on budget_$index ([$master getName])"
+  }
+
+  # Late outputs: the slowest LVT or RVT gate on the worst path from the pin takes the SLVT
+  # master, until the pin meets its budget.
+  foreach miss $misses {
+    lassign $miss pin check
+    if {$check ne "output_max"} {
+      continue
+    }
+    set tried {}
+    for {set round 0} {$round < 20 && [budget_miss $pin output_max] > 0} {incr round} {
+      set ends [find_timing_paths -through $pin -path_delay max -corner slow]
+      if {![llength $ends]} {
+        break
+      }
+      set pins [[[lindex $ends 0] path] pins]
+      set best ""
+      set best_delay -1
+      set pin_name [get_full_name $pin]
+      for {set index 0} {[get_full_name [lindex $pins $index]] ne $pin_name && $index < [llength $pins] - 1} {incr index} {
+        set output [lindex $pins $index]
+        set input [lindex $pins [expr {$index + 1}]]
+        if {[$output instance] ne [$input instance] || [$output is_top_level_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$output instance]]
+        if {[dict exists $tried [$inst getName]]
+            || ![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]
+            || [regexp {^(SDF|DFF|ICG)} $base]} {
+          continue
+        }
+        set delay [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+        if {$delay > $best_delay} {
+          set best $inst
+          set best_delay $delay
+          set best_base $base
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      dict set tried [$best getName] 1
+      set old [[$best getMaster] getName]
+      $best swapMaster [[ord::get_db] findMaster ${best_base}_ASAP7_75t_SL]
+      sta::find_requireds
+      puts $fh "budget: [$best getName] $old -> ${best_base}_ASAP7_75t_SL for [get_full_name $pin]"
+    }
+    puts $fh [format "budget: %s output_max miss now %.1f ps" [get_full_name $pin] [budget_miss $pin output_max]]
+  }
+
+  # Early outputs: a delay cell ahead of the register that the pin reaches soonest.
+  foreach miss $misses {
+    lassign $miss pin check
+    if {$check ne "output_min"} {
+      continue
+    }
+    set ends [find_timing_paths -through $pin -path_delay min -corner fast]
+    if {![llength $ends]} {
+      continue
+    }
+    set data [[lindex $ends 0] pin]
+    set inst [sta::sta_to_db_inst [$data instance]]
+    lassign [$inst getLocation] x y
+    set index 0
+    while {[$block findInst budget_hold_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -buffer_cell $::env(CLOSE_BUDGET_HOLD_CELL) -load_pins [list $data] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name budget_hold_$index -net_name budget_hold_net_$index
+    sta::find_requireds
+    puts $fh [format "budget: %s output_min miss %.1f ps, delay cell budget_hold_%d at %s, now %.1f ps" \
+                [get_full_name $pin] [lindex $miss 2] $index [get_full_name $data] [budget_miss $pin output_min]]
+  }
 } elseif {$step eq "vt"} {
   # Setup by threshold flavour alone. The three flavours of a cell have the same outline and pins,
   # so a swap keeps every wire and the extraction stays exact. On top-42b the timing step's reroute
@@ -926,6 +1157,9 @@ if {$step ne "vt"} {
   }
 
   set touched {}
+  foreach net $rewired_nets {
+    dict set touched [$net getName] $net
+  }
   set changed 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
