@@ -106,7 +106,11 @@ the pending row gives the reason for each. Two more (18 and 100) only hold a gat
 shows. Our RTL assertion run catches both, but the sign-off command's bench cannot see inside the
 design, so its score still lists them.
 
-The last CI dry run is being redone for the parallel CI script; the previous one (commit 333bdef, fresh clone, empty HOME, beside a top sign-off run) ended 8 passed, 0 failed in 27 min.
+The last CI dry run (commit d8bd969, fresh clone, empty HOME, with a 4-thread layout step running
+beside it) ended 8 passed, 0 failed in 1,124 s, within the aim of about 20 minutes, since the RTL
+checks now run beside the physical ones. With the sign-off command replaced by a stub that fails,
+the same script counted the four sign-off steps of both groups as failed (4 passed, 4 failed,
+exit status 1).
 
 ## Layout of the repository
 
