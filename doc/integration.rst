@@ -195,9 +195,12 @@ must hold the remaining offset between the bank's registers and its own within 5
 
 Minimum input delays are 0. Each bank output must stay unchanged until 25 ps after the mean
 clock edge (a minimum output delay of -25 ps), which the bank meets without buffers because its
-outputs leave from registers through an output buffer. The top's short paths from the bank pins
-then need no hold buffers of their own. Beyond that, the top, not the bank, repairs hold across
-the boundary, because it times these paths through the bank's model with the real clock offset. Bank inputs are taken as
+outputs leave from registers through an output buffer. The top, not the bank, repairs hold across
+the boundary, because it times these paths through the bank's model with the real clock offset.
+The top's closing stage also measures every bank pin against these budgets on the extracted
+routes and mends a miss. A late input gets a driver of its own at the root of its buffer tree,
+a late output path gets SLVT gates, and an output that reaches a top register too soon for the
+25 ps gets a delay cell ahead of that register. Bank inputs are taken as
 driven by a BUFx4 and bank outputs as loaded with 4 fF, a repeater that the top places next to
 the pin. The budgets are a plan for each level's own closure. The final check is flat timing
 across both levels with extracted parasitics, which decides wherever the split was wrong.

@@ -582,3 +582,14 @@ without fill.
      - 0
      - 6,029 um2
      - top-flavour-close
+   * - top-44
+     - revati_qm
+     - 0ad74e9 (top-42 to its ECO pass; closing stage of d22108b with the budget step)
+     - final, GDS, hand-off views; SIGNOFF OPEN (size)
+     - +8.4 (sign-off)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 6,029 um2
+     - top-budget-close
