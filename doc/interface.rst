@@ -755,7 +755,8 @@ Fabric reset
 ``fab_rst_n`` resets the AHB-Lite subordinate and the fabric side of the bridge only. Enqueue,
 dequeue, the bitmap, MBIST and every register keep working and keep their values. A register
 access that the reset interrupts is performed on the core side whole or not at all: a write
-either stores its full value or none.
+either stores the full value driven in its data phase before the pin fell, or none. The manager
+need not hold ``ahb_hwdata`` once the pin is low.
 
 While ``fab_rst_n`` is low the manager is in reset too and must not start transfers. From the
 fourth rising edge of ``fab_clk`` that samples ``fab_rst_n`` low, ``ahb_hreadyout`` is high and

@@ -1269,10 +1269,11 @@ module revati_qm_tb;
   endtask
 
   // A write of QLIMIT2 or ECC_INJECT right behind a read of QLIMIT1, after lead idle fabric
-  // cycles. The fabric reset falls 100 ps after the write's address phase and holds for four
-  // edges, and the manager in reset drives reset_data on ahb_hwdata.
+  // cycles. The fabric reset falls 100 ps after the cut-th edge of the write's data phase (0 is
+  // the address phase's own edge) and holds for four edges, and the manager in reset drives
+  // reset_data on ahb_hwdata.
   task automatic write_cut_by_fabric_reset(input logic [11:0] address, input logic [31:0] write_data,
-                                           input logic [31:0] reset_data, input int lead);
+                                           input logic [31:0] reset_data, input int lead, input int cut);
     logic [31:0] unused;
     reg_value(word_address(REG_QLIMIT, 1), unused);
     if (lead > 0) begin
@@ -1292,6 +1293,14 @@ module revati_qm_tb;
     // data phase, cut by the reset
     #0.05;
     ahb_hwdata = write_data;
+    if (cut > 0) begin
+      ahb_hsel = 1'b0;
+      ahb_htrans = HTRANS_IDLE;
+      ahb_data_phase = 1'b1;
+      wait_fab(cut);
+      #0.05;
+      if (ahb_hreadyout) fail($sformatf("write at %03h ended before the fabric reset %0d edges into its data phase", address, cut));
+    end
     #0.05;
     fab_rst_n = 1'b0;
     ahb_bus_idle();
@@ -1483,27 +1492,33 @@ module revati_qm_tb;
 
     for (int q = 0; q < 16; q++) reg_write(word_address(REG_QLIMIT, q), 32'h20 + q);
 
-    // A write cut by a fabric reset just after its address phase stores its value whole or not
-    // at all, whatever the manager drives in its reset. Ingress stops so that a wrongly armed
+    // A write cut by a fabric reset in the first four edges of its data phase stores its value
+    // whole or not at all, whatever the manager drives in its reset. From the second edge on, the
+    // request can reach the core side before the synchronized reset acts, so the write may be
+    // performed, but only with the data of its data phase. Ingress stops so that a wrongly armed
     // injection stays visible.
     stop_ingress(400);
-    for (int k = 0; k < 6; k++) begin
-      logic [31:0] reset_data;
-      reset_data = k % 2 == 0 ? 32'h55 : 32'h0;
-      write_cut_by_fabric_reset(word_address(REG_QLIMIT, 2), 32'd102, reset_data, k / 2);
-      reg_value(word_address(REG_QLIMIT, 2), value);
-      $display("write of QLIMIT2 cut by a fabric reset, lead %0d, manager data %02h: QLIMIT2 %0d", k / 2, reset_data[7:0], value[7:0]);
-      if (value[7:0] != 8'h22 && value[7:0] != 8'd102) fail($sformatf("QLIMIT2 %0d after a write of 102 cut by a fabric reset", value[7:0]));
-      reg_write(word_address(REG_QLIMIT, 2), 32'h22);
-    end
-    for (int lead = 0; lead < 3; lead++) begin
-      logic [31:0] previous_inject;
-      reg_value(REG_ECC_INJECT, previous_inject);
-      write_cut_by_fabric_reset(REG_ECC_INJECT, 32'h03, 32'h55, lead);
-      reg_value(REG_ECC_INJECT, value);
-      $display("write of ECC_INJECT cut by a fabric reset, lead %0d, manager data 55: ECC_INJECT %03h", lead, value & 32'h133);
-      if (value[8]) fail("injection armed by a write of ECC_INJECT cut by a fabric reset");
-      if ((value & 32'h33) != (previous_inject & 32'h33) && (value & 32'h33) != 32'h03) fail($sformatf("ECC_INJECT %03h after a write of 003 cut by a fabric reset", value & 32'h133));
+    for (int cut = 0; cut < 4; cut++) begin
+      for (int k = 0; k < 6; k++) begin
+        logic [31:0] reset_data;
+        reset_data = k % 2 == 0 ? 32'h55 : 32'h0;
+        write_cut_by_fabric_reset(word_address(REG_QLIMIT, 2), 32'd102, reset_data, k / 2, cut);
+        reg_value(word_address(REG_QLIMIT, 2), value);
+        $display("write of QLIMIT2 cut by a fabric reset at data-phase edge %0d, lead %0d, manager data %02h: QLIMIT2 %0d",
+                 cut, k / 2, reset_data[7:0], value[7:0]);
+        if (value[7:0] != 8'h22 && value[7:0] != 8'd102) fail($sformatf("QLIMIT2 %0d after a write of 102 cut by a fabric reset", value[7:0]));
+        reg_write(word_address(REG_QLIMIT, 2), 32'h22);
+      end
+      for (int lead = 0; lead < 3; lead++) begin
+        logic [31:0] previous_inject;
+        reg_value(REG_ECC_INJECT, previous_inject);
+        write_cut_by_fabric_reset(REG_ECC_INJECT, 32'h03, 32'h55, lead, cut);
+        reg_value(REG_ECC_INJECT, value);
+        $display("write of ECC_INJECT cut by a fabric reset at data-phase edge %0d, lead %0d, manager data 55: ECC_INJECT %03h",
+                 cut, lead, value & 32'h133);
+        if (value[8]) fail("injection armed by a write of ECC_INJECT cut by a fabric reset");
+        if ((value & 32'h33) != (previous_inject & 32'h33) && (value & 32'h33) != 32'h03) fail($sformatf("ECC_INJECT %03h after a write of 003 cut by a fabric reset", value & 32'h133));
+      end
     end
     enq_rate = 100;
 

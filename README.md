@@ -52,7 +52,10 @@ report named in the commit message. The bank's RTL has not changed.
 The bench passes 16 of 16 on this RTL, with coverage at 99.7% of lines and 98.8% of branches and
 mutant scores of 27 of 30 and 17 of 20, from the top-44 sign-off. Our RTL assertion run
 (`tests/rtl_assert`) passes its 12 tests on it, including the new cases of the resets and
-registers tests, which fail on the RTL before 60730f4 and 0bada07. The message model (`model/`)
+registers tests, which fail on the RTL before 60730f4 and 0bada07. The resets test also cuts a
+register write by a fabric reset at each of the first four edges of its data phase, with other
+data on `ahb_hwdata` during the reset; it fails when the bridge's holding registers reload while a
+transfer is held (the load condition in `qm_ahb_slave.sv` negated) and passes on this RTL. The message model (`model/`)
 covers the bridge as it is now and fails with a counterexample when the settle wait or the kept
 core-reset flag is taken out.
 
