@@ -114,7 +114,8 @@ The last CI dry run (commit d8bd969, fresh clone, empty HOME, with a 4-thread la
 beside it) ended 8 passed, 0 failed in 1,124 s, within the aim of about 20 minutes, since the RTL
 checks now run beside the physical ones. With the sign-off command replaced by a stub that fails,
 the same script counted the four sign-off steps of both groups as failed (4 passed, 4 failed,
-exit status 1).
+exit status 1). `make ci` on commit 98d5aa2, in a working checkout with an empty `build/`, ended
+8 passed, 0 failed in 1,043 s.
 
 ## Layout of the repository
 
